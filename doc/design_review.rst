@@ -1,0 +1,125 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and were given only the requirements and the plan. Each finding came with a
+failing case. The fixes below are in the specification, and each finding has
+the test or run that covers it. A second reading of the plan later added
+R-10 to R-12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - One path (delay 0, Doppler 0, gain 1) and three zero-gain slots: after
+       the variable pass removes the symbol's own share, the variance is 0
+       and every score divides by it. Four paths at high SNR reach the same
+       once beliefs are certain.
+     - high
+     - Each path list carries the frame's noise variance, which the
+       observation pass adds to every cell. The variance after removal is
+       floored at ``max(64 N, 1024)``.
+     - Bench frames ``single_path_high_snr``, ``four_paths_high_snr`` and
+       ``zero_noise``. The model asserts ``v >= 1024`` on every edge.
+   * - DR-2
+     - One path with delay 0 and Doppler 4: the cell at ``l = 31`` is turned
+       by 87 degrees against the gain alone, so the wrong point wins at any
+       SNR. Cells with ``l < lp`` also carry ``exp(-j 2 pi k / 16)``.
+     - high
+     - Both passes multiply the gain by a 512-entry phase table entry, looked
+       up beside the SRAM read. The model uses the same relation.
+     - Bench frames ``doppler_high_delay`` and ``delay_wrap``, bit-exact
+       against the model. The model's self-test checks the relation against
+       a time-domain channel, and its error-rate table at high SNR.
+   * - DR-3
+     - Input always valid: frame 0 detects in buffer 0 and frame 1 waits in
+       buffer 1, yet ``tready`` stays high and frame 2 overwrites frame 1.
+     - high
+     - ``s_axis_sample_tready`` is high only while the frame writer owns a
+       receiving buffer with room, or is discarding after a reset.
+     - Bench run ``workload`` with input always valid. The bench checks
+       every frame's LLRs, so an overwritten frame fails it.
+   * - DR-4
+     - LLR ``tready`` taken through a register: low, high, high sends beat
+       ``b`` twice, so the signature and TLAST count slip.
+     - medium
+     - ``m_axis_llr_tready`` drives the load enables of the output and skid
+       registers through a gate or two.
+     - Bench run with random ``tready``, stream assertions, signature
+       compared with the model.
+   * - DR-5
+     - A configuration is taken, then the core alone is reset: its working
+       copy returns to the default while the ring still reads back the
+       written value. A ring reset alone clears the ring's last-seen status
+       toggle.
+     - high
+     - A receiver leaving reset copies its last-seen toggle without taking a
+       word and requests a fresh transfer. A sender publishes once on leaving
+       reset. The core starts no frame before a configuration has arrived.
+     - Bench runs for each reset alone in mid-traffic and for resets swept
+       over every cycle of both transfers.
+   * - DR-6
+     - The core loads the status word and flips its toggle, then its reset
+       clears the word while the ring loads it.
+     - medium
+     - Held words have no reset. The toggles follow DR-5.
+     - The reset sweeps above, and the four-state simulation.
+   * - DR-7
+     - A core reset alone after sample 300: every later frame is 300 samples
+       out of line and lists pair with the wrong frames. A lost list shifts
+       every later pairing.
+     - high
+     - TLAST ends every frame and ``tuser`` carries its number, as does each
+       list. After a core reset the frame writer discards up to the next
+       TLAST. The sequencer drops a stale list or a frame without a list and
+       counts both.
+     - Bench runs with a core reset in mid-frame, a dropped list, a
+       duplicated list and a frame-number wrap.
+   * - DR-8
+     - In scan shift a zero shifted into a unit's registered reset copy clears
+       the unit and the chain loses its bits.
+     - high
+     - The ``scan_mode`` bypass sits after each unit's registered copy.
+     - Scan shift simulation through every chain (first full pass).
+   * - DR-9
+     - Abutted SRAMs short their Metal3 wordlines and leave 0.12 um of Metal1
+       where 0.18 um is the minimum.
+     - high
+     - At least 5 um at every macro joint and about 10 um of keep-out on
+       sides facing a gap.
+     - CI floorplan check, then DRC and LVS in the first full pass.
+   * - R-10
+     - A path at Doppler -1, sent as code 15, with ``lp = 0`` and ``l = 16``:
+       read unsigned, the phase is 168.75 degrees instead of -11.25, so the
+       path's contribution is inverted. A model built on the same reading
+       agrees with the RTL.
+     - high
+     - Path Doppler is a signed integer from -8 to 7, sign-extended in the
+       phase product and wrapped only for addressing.
+     - Bench frame ``negative_doppler``. The model's self-test checks the
+       relation with negative Doppler against a time-domain channel.
+   * - R-11
+     - A list is several words. A core reset after three words of a five-word
+       list makes words four and five the start of the next list, and every
+       later list is shifted.
+     - high
+     - Bit 63 marks the header word. After a core reset, and whenever a list
+       is cut short, words are discarded until a header arrives.
+     - Bench runs with a list cut short by a header, stray words, and a core
+       reset during a list.
+   * - R-12
+     - The decoder has taken 200 beats of a frame when the core alone is
+       reset. The next frame's 512 beats join the partial one into a packet
+       of 712 beats.
+     - medium
+     - Bit 12 of each LLR beat marks the first beat of a frame. The decoder
+       drops an unfinished frame when it sees it.
+     - Bench run with a core reset during LLR output, checking the flag on
+       the next frame's first beat.

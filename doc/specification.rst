@@ -1,0 +1,359 @@
+=====================================
+otfs_demod block specification
+=====================================
+
+``otfs_demod`` is the OTFS delay-Doppler demodulator of the Stephanotis-OTFS
+modem test chip, in IHP SG13G2. It takes the time-domain samples of one
+512-symbol QPSK frame (32 delay by 16 Doppler bins), moves them onto the
+delay-Doppler grid with a 16-point transform along each delay row, runs
+message-passing detection against a list of up to four resolvable paths, and
+sends two 6-bit LLRs per symbol to the LDPC decoder. Ports, word formats and
+registers are in :doc:`interface`. This document gives the function, the
+arithmetic to the bit, the frame flow, clocking and resets.
+
+The block is one flat level. The size parameter ``EDGE_LANES`` is 2, which
+gives one observation lane and one variable lane per Doppler half.
+
+Signal processing
+=================
+
+Grid and channel relation
+-------------------------
+
+A frame holds symbols ``x[l,k]`` for delay ``l`` in 0..31 and Doppler ``k``
+in 0..15. The transmitter sends sample ``t = l + 32 n`` (``n`` in 0..15) as
+the inverse 16-point transform of row ``l``, scaled by 1/4, with one cyclic
+prefix for the whole frame. A path ``p`` has delay ``lp`` (0..31), Doppler
+``kp`` and complex gain ``hp``. The Doppler is a signed integer from -8 to 7.
+It is wrapped modulo 16 only to form addresses and is sign-extended in every
+phase product.
+
+After the receiver's forward transform (no scaling), cell ``(l,k)`` holds
+
+.. math::
+
+   y[l,k] = 4 \sum_p h_p \, e^{j 2\pi \theta_p / 512}\,
+            x[(l - l_p) \bmod 32,\ (k - k_p) \bmod 16] + w[l,k]
+
+with the phase index
+
+.. math::
+
+   \theta_p = k_p (l - l_p) - 32\, k_s\, [l < l_p] \pmod{512}
+
+where ``ks = (k - kp) mod 16`` is the Doppler index of the symbol. The second
+term is the slot shift of samples that wrap into the previous time slot. We
+use this relation in the RTL, in the reference model and in the test frame
+generator, and the generator is also checked against a direct time-domain
+channel (see the model's self-test).
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Scale
+   * - Sample I and Q
+     - 12-bit two's complement, sign-extended to 16 bits on the bus
+     - time-domain units; the nominal QPSK amplitude is 256 per component
+   * - Transform output ``y`` (I, Q)
+     - 16-bit two's complement, saturated
+     - symbol point ``S (±1 ± j)`` with ``S = 1024``
+   * - Path gain ``h`` (I, Q)
+     - 12-bit two's complement
+     - 1.0 = 1024
+   * - Edge coefficient ``g = h φ``
+     - 13-bit two's complement
+     - 1.0 = 1024
+   * - Gain power ``H2``
+     - 14-bit unsigned
+     - 1.0 = 1024
+   * - Noise variance field ``N``
+     - 16-bit unsigned
+     - ``σ² = 64 N`` in ``y`` units squared (complex variance)
+   * - Residual ``R`` (I, Q)
+     - 18-bit two's complement, saturated
+     - ``y`` units
+   * - Cell variance ``V``
+     - 28-bit unsigned, saturated
+     - ``y`` units squared
+   * - Belief ``P0..P3``
+     - 8-bit unsigned each
+     - probability in 1/256
+   * - Score ``S1``, ``S2``
+     - 16-bit two's complement, saturated
+     - 1/16 nat
+   * - LLR
+     - 6-bit two's complement, -31..31
+     - 1/4 nat
+
+Points are numbered 0: ``(1+j)``, 1: ``(1-j)``, 2: ``(-1-j)``, 3: ``(-1+j)``.
+Bit ``b0`` is 0 for a positive real part and ``b1`` is 0 for a positive
+imaginary part.
+
+Below, ``rnd(x, s) = floor((x + 2^(s-1)) / 2^s)`` (add half, then an
+arithmetic shift right), ``sat_n`` clips to the n-bit two's complement range,
+and every product is exact before its rounding.
+
+Doppler transform
+-----------------
+
+For each delay row, with ``c(m) = round(16384 cos(2π m/16))`` and
+``s(m) = round(16384 sin(2π m/16))`` (half rounded away from zero) and
+``m = n k mod 16``:
+
+.. math::
+
+   y_I[k] = sat_{16}(rnd(\sum_n r_I[n] c(m) + r_Q[n] s(m), 14))
+
+   y_Q[k] = sat_{16}(rnd(\sum_n r_Q[n] c(m) - r_I[n] s(m), 14))
+
+The sample fields are read as bits [11:0] and [27:16] of the stored word;
+the bits above each field are not used.
+
+Phase table and edge coefficient
+--------------------------------
+
+``C[θ] = round(1024 cos(2π θ/512))`` and ``S[θ] = round(1024 sin(2π θ/512))``
+for ``θ`` in 0..511, half rounded away from zero. For an edge of path ``p``:
+
+.. code-block:: none
+
+   gI = rnd(hI*C[θ] - hQ*S[θ], 10)
+   gQ = rnd(hI*S[θ] + hQ*C[θ], 10)
+   H2 = rnd(hI*hI + hQ*hQ, 10)            once per path and frame
+   F  = max(64 N, 1024)                   variance floor, once per frame
+
+Symbol statistics
+-----------------
+
+From a belief ``P0..P3`` (the uniform prior is ``64, 64, 64, 64``):
+
+.. code-block:: none
+
+   mI   = 4*(P0 + P1 - P2 - P3)
+   mQ   = 4*(P0 - P1 - P2 + P3)
+   varx = max(0, 2^21 - mI*mI - mQ*mQ)
+
+Observation pass
+----------------
+
+For cell ``(l,k)`` and each path slot ``p`` (symbol ``((l-lp) mod 32,
+(k-kp) mod 16)`` with its statistics):
+
+.. code-block:: none
+
+   muI = rnd(gI*mI - gQ*mQ, 10)
+   muQ = rnd(gI*mQ + gQ*mI, 10)
+   nu  = rnd(H2*varx, 10)
+
+   RI = sat18(yI - sum of muI)
+   RQ = sat18(yQ - sum of muQ)
+   V  = min(2^28 - 1, sum of nu + 64 N)
+
+Sums run over the four slots and are exact.
+
+Variable pass
+-------------
+
+For symbol ``(l,k)`` and each slot ``p`` in order 0 to 3, the cell is
+``((l+lp) mod 32, (k+kp) mod 16)`` with its stored ``R`` and ``V``, and the
+phase index is taken with that cell's delay and the symbol's Doppler index.
+The own contribution of the symbol is put back into the residual and taken
+out of the variance:
+
+.. code-block:: none
+
+   wI = rnd(RI*gI + RQ*gQ, 10)            R times conj(g)
+   wQ = rnd(RQ*gI - RI*gQ, 10)
+   zI = wI + rnd(H2*mI, 10)
+   zQ = wQ + rnd(H2*mQ, 10)
+   a1 = zI + zQ
+   a2 = zI - zQ
+   v  = max(V - rnd(H2*varx, 10), F)
+
+``v`` is at least 1024, so it is written as ``M 2^E`` with ``M`` in 128..255
+(``E`` = position of the leading one minus 7, ``M = v >> E``, truncated), and
+
+.. code-block:: none
+
+   Rv[M] = round(65536 / M)               128 entries, 257..512
+   t1 = sat16((a1 * Rv[M]) >> (E + 1))
+   t2 = sat16((a2 * Rv[M]) >> (E + 1))
+   S1 = sat16(S1 + t1)                    from 0, in slot order
+   S2 = sat16(S2 + t2)
+
+The point scores are ``S1, S2, -S1, -S2``. With ``mx = max(|S1|, |S2|)``:
+
+.. code-block:: none
+
+   dj  = mx - score_j                     0 or more
+   ej  = Ex[min(dj, 127)]                 Ex[i] = round(255 exp(-i/16))
+   sum = e0 + e1 + e2 + e3                255..1020
+   sh  = 2 if sum >= 512, 1 if sum >= 256, else 0
+   Rn[M] = round(65536 / M), M = sum >> sh
+   Pj  = min(255, (ej*Rn[M] + 2^(7+sh)) >> (8+sh))
+   Wj  = (D*Pj + (16-D)*Oj + 8) >> 4
+
+``Oj`` is the symbol's old belief (the uniform prior in iteration 1), ``D``
+the damping code of the configuration (0..15, default 12) and ``Wj`` the
+belief written. Table entries are rounded half away from zero.
+
+LLR mapping
+-----------
+
+From the final belief of a symbol:
+
+.. code-block:: none
+
+   DI = (P0 + P1) - (P2 + P3)
+   DQ = (P0 + P3) - (P1 + P2)
+   L[u] = min(31, floor(4 ln((256+u)/(256-u)) + 0.5))   u in 0..255
+   LLR = sign(D) * L[min(|D|, 255)]                      0 for D = 0
+
+A positive LLR favours bit value 0. The output signature is CRC-32/Ethernet
+(reflected polynomial 0x04C11DB7, initial value and final XOR 0xFFFFFFFF)
+over the frame's 512 beats, each beat as two bytes, ``tdata[7:0]`` first.
+It is the value that ``zlib.crc32`` gives for those 1024 bytes.
+
+Detection schedule
+==================
+
+An iteration is one observation pass and one variable pass. Iteration ``i``
+(1 to the configured count, 8 by default) reads beliefs of parity
+``(i-1) mod 2`` and writes parity ``i mod 2``. Iteration 1 reads no belief and
+uses the uniform prior. Both passes take 2048 / ``EDGE_LANES`` cycles
+whatever the number of paths, since unused slots carry zero gain and add
+exactly zero.
+
+Lane ``h`` works on Doppler half ``h``: cell or symbol ``(l, 8h + kk)``,
+with ``kk`` in 0..7 and ``l`` in 0..31, in the order ``kk`` outer and ``l``
+inner, four cycles each (slots 0 to 3). Bank addresses are
+``{kk[2:0], l[4:0]}``. For any path the two lanes' partners lie 8 Doppler
+bins apart, so they always sit in different banks at the same address and a
+2x2 switch serves both lanes every cycle. The lanes take alternate cycles on
+the single frame-buffer port (lane 0 in slot 0, lane 1 in slot 2 of each
+cell).
+
+The edge pipeline of the variable pass, from the read of a symbol's old
+belief to the write of its new one, is at most 16 cycles. A pass drains its
+pipeline before the next pass starts, because the variable pass reads what
+the observation pass wrote and the next observation pass reads what the
+variable pass wrote. Each pass is counted as 1024 cycles plus its fill.
+
+Frame budget with two lanes: 8 iterations x 2 passes x (1024 + fill) plus at
+most 100 cycles of frame start, against 17,500 cycles between frames.
+
+Frame flow
+==========
+
+A frame buffer is free, receiving, transforming, waiting, or detecting. The
+frame writer takes a free buffer, fills it from the sample stream and hands
+it to the transform, which rewrites it in place row by row. A waiting buffer
+is paired with the path list of the same frame number at the head of the
+path table. With the head list number ``L`` and the frame number ``F``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``(F - L) mod 256``
+     - Outcome
+   * - 0
+     - the frame starts detection with that list
+   * - 1..127
+     - the list is stale: it is dropped and counted, and the next list is tried
+   * - 128..255
+     - the frame has no list: it is dropped and counted, and its buffer freed
+
+With the table empty the frame waits for its list. Frames start detection in
+arrival order. The buffer is freed after the frame's last observation pass.
+The final beliefs are then read by the output stage, which sends 512 beats
+while detection of the next frame goes on. Detection never writes a belief
+bank of the parity that the output stage has still to read: the pass that
+would do so waits until the output stage has read the last symbol.
+
+The working configuration (iteration count, damping, enable) is copied from
+the last configuration received from the ring at each frame start. A frame
+start waits while the enable bit is 0 and until a configuration has been
+received since the core reset.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function
+     - ``func`` period
+     - ``shift`` period
+   * - ``core_clk``
+     - everything but the ring
+     - 9.09 ns (8.70 ns in the ECO revision)
+     - 40 ns
+   * - ``ring_clk``
+     - register ring
+     - 50 ns, asynchronous to ``core_clk``
+     - 40 ns
+
+Each reset pin is asserted asynchronously and released through a two-stage
+``reset_sync`` in its own domain, followed by a registered copy in each unit.
+In scan mode (``scan_mode`` = 1) every asynchronous reset comes straight from
+its reset pin, after the registered copies, so a bit shifted through a reset
+copy never clears a unit.
+
+Both resets must be held low for at least 250 ns with their clocks running
+(28 ``core_clk`` or 5 ``ring_clk`` cycles). That covers the two-stage release
+in each domain and the three-cycle synchroniser of the slower clock, so that
+a toggle that falls with a reset is seen by the other side before the reset
+ends. While a reset is low, no port of its domain accepts a transfer:
+``s_axis_sample_tready``, ``path_list_ready`` and ``m_axis_llr_tvalid`` are 0
+during a core reset, and ``ring_out_valid`` is 0 during a ring reset.
+
+A core reset alone
+------------------
+
+* Detection, the transform and the output stage stop. Frame buffers and the
+  path table are emptied, and the status counters return to zero.
+* The frame writer discards samples up to and including the next TLAST, so a
+  reset in mid-frame never shifts later frames.
+* The path table discards words until the next word marked as the first of a
+  list.
+* An LLR frame that was partly sent is never finished. The next frame's first
+  beat carries the first-beat flag, so the decoder drops the partial frame.
+* The core keeps no configuration. It takes its last-seen toggle from the
+  synchroniser, asks the ring for a fresh transfer, and starts no frame until
+  that configuration has arrived. It publishes its status once.
+
+A ring reset alone
+------------------
+
+* The ring registers return to their defaults and the ring publishes that
+  configuration once. The core takes it at its next frame start.
+* The ring asks the core for a fresh status transfer, so a read after the
+  reset returns the core's present figures.
+* A ring packet in flight is lost. The byte counter restarts, and a packet
+  that begins after at least one idle cycle is decoded normally.
+
+Crossings
+---------
+
+Configuration goes to the core and status comes back as held words qualified
+by a toggle, each through a two-stage ``sync_cell``. The held words have no
+reset, so a reset of one side alone never changes a word while the other side
+loads it. A receiver leaving reset copies its last-seen toggle from its
+synchroniser during its first three cycles without taking a word, then
+toggles its request line once. A sender publishes once on leaving reset and
+again on every request.
+
+Clock gating and scan
+---------------------
+
+The transform, the observation lanes, the variable lanes and the output stage
+have their own ``clock_gate`` (``sg13g2_slgcp_1``), closed while the unit is
+idle and opened by ``scan_en``. Full scan uses eight chains, seven in the core
+domain and one in the ring domain. A chain never ends on the first stage of a
+synchroniser.
