@@ -51,7 +51,7 @@ Neighbours
 * The LDPC decoder must drop an unfinished frame when a beat arrives with the
   first-beat flag (bit 12) set. That happens only after a core reset.
 * The block is one node of the register ring. A packet addressed to a node
-  further down passes with its hop count less one and one ``ring_clk`` cycle of
+  further down passes with its hop count less one and two ``ring_clk`` cycles of
   delay.
 
 Scan

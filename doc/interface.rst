@@ -265,7 +265,8 @@ by a ring reset is dropped and the next one after an idle cycle is decoded.
    * - 2..5
      - data, least significant byte first
 
-Each node passes every byte on one ``ring_clk`` cycle later. A node that sees
+Each node passes every byte on two ``ring_clk`` cycles later, since both the
+ring inputs and the ring outputs are registered at the pins. A node that sees
 a hop count from 1 to 127 passes the count less one. At hop count 0 the packet
 is its own: it carries out the access, replaces byte 0 with ``0x80`` and, for
 a read, replaces bytes 2 to 5 with the register value, captured whole when

@@ -1,0 +1,316 @@
+// Variable-node lane: scores the four points of one symbol from its four edges and
+// writes the damped new belief. Edges arrive one a cycle with the symbol's old belief
+// alongside edge 0, and the symbol's write data is ready 16 cycles after its belief
+// read was issued. Each stage holds at most one multiplier level or one table look-up.
+module var_lane (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic               edge_valid,
+    input  logic [1:0]         edge_slot,
+    input  logic               prior,
+    input  logic [3:0]         damping,
+    input  logic [55:0]        path_power,
+    input  logic [21:0]        variance_floor,
+    input  logic signed [12:0] coefficient_i,
+    input  logic signed [12:0] coefficient_q,
+    input  logic [63:0]        observation_data,
+    input  logic [31:0]        belief_data,
+    output logic [31:0]        belief_write_data
+);
+
+    // control pipeline, index = cycles after the read issue
+    logic [7:1]       valid_pipe;
+    logic [3:1][1:0]  slot_pipe;
+    logic [15:1]      first_pipe;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_pipe <= '0;
+            slot_pipe  <= '0;
+            first_pipe <= '0;
+        end else begin
+            valid_pipe <= {valid_pipe[6:1], edge_valid};
+            slot_pipe  <= {slot_pipe[2:1], edge_slot};
+            first_pipe <= {first_pipe[14:1], edge_valid & (edge_slot == 2'd0)};
+        end
+    end
+
+    // stage 3: residual times conj(g), symbol statistics
+    logic signed [17:0] residual_i;
+    logic signed [17:0] residual_q;
+    logic [27:0]        cell_variance;
+    logic signed [31:0] weight_i_full;
+    logic signed [31:0] weight_q_full;
+
+    assign residual_i = observation_data[17:0];
+    assign residual_q = observation_data[35:18];
+    assign cell_variance = observation_data[63:36];
+    assign weight_i_full = residual_i * coefficient_i + residual_q * coefficient_q + 32'sd512;
+    assign weight_q_full = residual_q * coefficient_i - residual_i * coefficient_q + 32'sd512;
+
+    logic [31:0]        old_belief;
+    logic signed [17:0] spread_even;
+    logic signed [17:0] spread_odd;
+    logic signed [17:0] spread_power;
+    logic signed [22:0] symbol_variance_full;
+
+    assign old_belief = prior ? {4{8'd64}} : belief_data;
+    assign spread_even = $signed({10'd0, old_belief[7:0]}) - $signed({10'd0, old_belief[23:16]});
+    assign spread_odd = $signed({10'd0, old_belief[15:8]}) - $signed({10'd0, old_belief[31:24]});
+    assign spread_power = spread_even * spread_even + spread_odd * spread_odd;
+    assign symbol_variance_full = 23'sd2097152 - (23'(spread_power) <<< 5);
+
+    logic signed [21:0] weight_i;
+    logic signed [21:0] weight_q;
+    logic [27:0]        variance_3;
+    logic [13:0]        power;
+    logic signed [11:0] mean_i;
+    logic signed [11:0] mean_q;
+    logic [21:0]        symbol_variance;
+    logic [31:0]        old_belief_a;
+
+    always_ff @(posedge clk) begin
+        weight_i <= 22'(weight_i_full >>> 10);
+        weight_q <= 22'(weight_q_full >>> 10);
+        variance_3 <= cell_variance;
+        power <= path_power[14 * slot_pipe[3] +: 14];
+        if (first_pipe[3]) begin
+            mean_i <= 12'((spread_even + spread_odd) <<< 2);
+            mean_q <= 12'((spread_even - spread_odd) <<< 2);
+            symbol_variance <= symbol_variance_full[22] ? 22'd0 : symbol_variance_full[21:0];
+            old_belief_a <= old_belief;
+        end
+    end
+
+    // stage 4: own contribution put back, own variance taken out
+    logic signed [14:0] power_signed;
+    logic signed [33:0] own_i_full;
+    logic signed [33:0] own_q_full;
+    logic [35:0]        own_variance;
+    logic signed [39:0] remaining_full;
+
+    assign power_signed = {1'b0, power};
+    assign own_i_full = power_signed * mean_i + (34'(weight_i) <<< 10) + 34'sd512;
+    assign own_q_full = power_signed * mean_q + (34'(weight_q) <<< 10) + 34'sd512;
+    assign own_variance = power * symbol_variance;
+    assign remaining_full = $signed({2'b00, variance_3, 10'd0}) + 40'sd511 - $signed({4'd0, own_variance});
+
+    logic signed [23:0] sum_i;
+    logic signed [23:0] sum_q;
+    logic signed [29:0] remaining;
+
+    always_ff @(posedge clk) begin
+        sum_i <= 24'(own_i_full >>> 10);
+        sum_q <= 24'(own_q_full >>> 10);
+        remaining <= 30'(remaining_full >>> 10);
+    end
+
+    // stage 5: variance floor, normalisation and reciprocal
+    // The leading one of the mantissa is implied, so only its lower 7 bits
+    // index the table.
+    function automatic logic [11:0] normalize(input logic [27:0] value);
+        logic [4:0] exponent;
+        logic [6:0] mantissa;
+        exponent = 5'd3;
+        mantissa = value[9:3];
+        for (int position = 11; position < 28; position++) begin
+            if (value[position]) begin
+                exponent = 5'(position - 7);
+                mantissa = value[position - 1 -: 7];
+            end
+        end
+        return {exponent, mantissa};
+    endfunction
+
+    logic [11:0] remaining_normal;
+    logic [11:0] floor_normal;
+    logic        use_floor;
+    logic [4:0]  exponent_5;
+    logic [6:0]  mantissa_5;
+    logic [9:0]  reciprocal_5;
+
+    assign remaining_normal = normalize(remaining[27:0]);
+    assign floor_normal = normalize({6'd0, variance_floor});
+    assign use_floor = remaining < $signed({8'd0, variance_floor});
+    assign exponent_5 = use_floor ? floor_normal[11:7] : remaining_normal[11:7];
+    assign mantissa_5 = use_floor ? floor_normal[6:0] : remaining_normal[6:0];
+
+    recip_table u_variance_reciprocal (
+        .index (mantissa_5),
+        .value (reciprocal_5)
+    );
+
+    logic signed [24:0] metric_1;
+    logic signed [24:0] metric_2;
+    logic [4:0]         exponent_6;
+    logic [9:0]         reciprocal_6;
+
+    always_ff @(posedge clk) begin
+        metric_1 <= 25'(sum_i) + 25'(sum_q);
+        metric_2 <= 25'(sum_i) - 25'(sum_q);
+        exponent_6 <= exponent_5;
+        reciprocal_6 <= reciprocal_5;
+    end
+
+    // stage 6: scale by the reciprocal
+    logic signed [10:0] reciprocal_signed;
+    logic signed [35:0] product_1;
+    logic signed [35:0] product_2;
+    logic [4:0]         exponent_7;
+
+    assign reciprocal_signed = {1'b0, reciprocal_6};
+
+    always_ff @(posedge clk) begin
+        product_1 <= metric_1 * reciprocal_signed;
+        product_2 <= metric_2 * reciprocal_signed;
+        exponent_7 <= exponent_6;
+    end
+
+    // stage 7: shift, saturate and accumulate the point scores
+    function automatic logic signed [15:0] saturate16(input logic signed [35:0] value);
+        if (value > 36'sd32767) begin
+            return 16'sh7fff;
+        end
+        if (value < -36'sd32768) begin
+            return 16'sh8000;
+        end
+        return value[15:0];
+    endfunction
+
+    logic [5:0]         shift_7;
+    logic signed [15:0] step_1;
+    logic signed [15:0] step_2;
+    logic signed [15:0] base_1;
+    logic signed [15:0] base_2;
+    logic signed [15:0] score_1;
+    logic signed [15:0] score_2;
+
+    assign shift_7 = {1'b0, exponent_7} + 6'd1;
+    assign step_1 = saturate16(product_1 >>> shift_7);
+    assign step_2 = saturate16(product_2 >>> shift_7);
+    assign base_1 = first_pipe[7] ? 16'sd0 : score_1;
+    assign base_2 = first_pipe[7] ? 16'sd0 : score_2;
+
+    always_ff @(posedge clk) begin
+        if (valid_pipe[7]) begin
+            score_1 <= saturate16(36'(base_1) + 36'(step_1));
+            score_2 <= saturate16(36'(base_2) + 36'(step_2));
+        end
+    end
+
+    // stage 11: distances to the best point
+    logic signed [17:0] magnitude_1;
+    logic signed [17:0] magnitude_2;
+    logic signed [17:0] top;
+    logic [3:0][17:0]   distance;
+
+    assign magnitude_1 = score_1[15] ? -18'(score_1) : 18'(score_1);
+    assign magnitude_2 = score_2[15] ? -18'(score_2) : 18'(score_2);
+    assign top = (magnitude_1 > magnitude_2) ? magnitude_1 : magnitude_2;
+    assign distance[0] = top - 18'(score_1);
+    assign distance[1] = top - 18'(score_2);
+    assign distance[2] = top + 18'(score_1);
+    assign distance[3] = top + 18'(score_2);
+
+    logic [3:0][6:0] weight_index;
+
+    always_ff @(posedge clk) begin
+        if (first_pipe[11]) begin
+            for (int j = 0; j < 4; j++) begin
+                weight_index[j] <= (distance[j] > 18'd127) ? 7'd127 : distance[j][6:0];
+            end
+        end
+    end
+
+    // stage 12: exponent table
+    logic [3:0][7:0] weight_lookup;
+    logic [3:0][7:0] weight_13;
+
+    for (genvar j = 0; j < 4; j++) begin : g_exponent
+        exp_table u_exponent (
+            .index (weight_index[j]),
+            .value (weight_lookup[j])
+        );
+    end
+
+    always_ff @(posedge clk) begin
+        if (first_pipe[12]) begin
+            weight_13 <= weight_lookup;
+        end
+    end
+
+    // stage 13: normalisation reciprocal
+    logic [9:0] weight_sum;
+    logic [1:0] sum_shift;
+    logic [6:0] sum_mantissa;
+    logic [9:0] sum_reciprocal;
+
+    assign weight_sum = 10'(weight_13[0]) + 10'(weight_13[1]) + 10'(weight_13[2]) + 10'(weight_13[3]);
+    assign sum_shift = weight_sum[9] ? 2'd2 : (weight_sum[8] ? 2'd1 : 2'd0);
+    assign sum_mantissa = 7'(weight_sum >> sum_shift);
+
+    recip_table u_sum_reciprocal (
+        .index (sum_mantissa),
+        .value (sum_reciprocal)
+    );
+
+    logic [3:0][7:0] weight_14;
+    logic [9:0]      reciprocal_14;
+    logic [1:0]      shift_14;
+
+    always_ff @(posedge clk) begin
+        if (first_pipe[13]) begin
+            weight_14 <= weight_13;
+            reciprocal_14 <= sum_reciprocal;
+            shift_14 <= sum_shift;
+        end
+    end
+
+    // stage 14: point probabilities
+    logic [3:0][17:0] scaled;
+    logic [3:0][7:0]  probability;
+
+    always_comb begin
+        for (int j = 0; j < 4; j++) begin
+            scaled[j] = (18'(weight_14[j]) * 18'(reciprocal_14) + (18'd128 << shift_14)) >> (4'd8 + 4'(shift_14));
+            probability[j] = (scaled[j] > 18'd255) ? 8'd255 : scaled[j][7:0];
+        end
+    end
+
+    logic [3:0][7:0] probability_15;
+    logic [31:0]     old_belief_b;
+    logic [31:0]     old_belief_c;
+
+    always_ff @(posedge clk) begin
+        if (first_pipe[7]) begin
+            old_belief_b <= old_belief_a;
+        end
+        if (first_pipe[11]) begin
+            old_belief_c <= old_belief_b;
+        end
+        if (first_pipe[14]) begin
+            probability_15 <= probability;
+        end
+    end
+
+    // stage 15: damping against the old belief
+    logic [4:0]       keep;
+    logic [3:0][11:0] damped;
+
+    assign keep = 5'd16 - {1'b0, damping};
+
+    always_comb begin
+        for (int j = 0; j < 4; j++) begin
+            damped[j] = 12'(damping) * 12'(probability_15[j]) + 12'(keep) * 12'(old_belief_c[8 * j +: 8]) + 12'd8;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (first_pipe[15]) begin
+            for (int j = 0; j < 4; j++) begin
+                belief_write_data[8 * j +: 8] <= damped[j][11:4];
+            end
+        end
+    end
+
+endmodule
