@@ -54,10 +54,14 @@ module doppler_transform (
     logic               product_first;
     logic               product_last;
     logic [3:0]         product_bin;
-    logic signed [27:0] product_ic;
-    logic signed [27:0] product_qs;
-    logic signed [27:0] product_qc;
-    logic signed [27:0] product_is;
+    logic signed [19:0] product_ic_high;
+    logic signed [20:0] product_ic_low;
+    logic signed [19:0] product_qs_high;
+    logic signed [20:0] product_qs_low;
+    logic signed [19:0] product_qc_high;
+    logic signed [20:0] product_qc_low;
+    logic signed [19:0] product_is_high;
+    logic signed [20:0] product_is_low;
 
     logic               term_valid;
     logic               term_first;
@@ -237,11 +241,29 @@ module doppler_transform (
         end
     end
 
+    // Each product is formed in two halves of the twiddle (signed upper
+    // byte, unsigned lower byte) and the halves are added in the next stage.
+    // This halves the depth of the multiplier stage, which would otherwise
+    // leave little margin at 8.70 ns.
+    logic signed [7:0] cosine_high;
+    logic signed [8:0] cosine_low;
+    logic signed [7:0] sine_high;
+    logic signed [8:0] sine_low;
+
+    assign cosine_high = cosine[15:8];
+    assign cosine_low  = {1'b0, cosine[7:0]};
+    assign sine_high   = sine[15:8];
+    assign sine_low    = {1'b0, sine[7:0]};
+
     always_ff @(posedge clk) begin
-        product_ic <= operand_i * cosine;
-        product_qs <= operand_q * sine;
-        product_qc <= operand_q * cosine;
-        product_is <= operand_i * sine;
+        product_ic_high <= operand_i * cosine_high;
+        product_ic_low  <= operand_i * cosine_low;
+        product_qs_high <= operand_q * sine_high;
+        product_qs_low  <= operand_q * sine_low;
+        product_qc_high <= operand_q * cosine_high;
+        product_qc_low  <= operand_q * cosine_low;
+        product_is_high <= operand_i * sine_high;
+        product_is_low  <= operand_i * sine_low;
     end
 
     // Terms
@@ -259,9 +281,19 @@ module doppler_transform (
         end
     end
 
+    logic signed [28:0] ic_high;
+    logic signed [28:0] qs_high;
+    logic signed [28:0] qc_high;
+    logic signed [28:0] is_high;
+
+    assign ic_high = 29'(product_ic_high) <<< 8;
+    assign qs_high = 29'(product_qs_high) <<< 8;
+    assign qc_high = 29'(product_qc_high) <<< 8;
+    assign is_high = 29'(product_is_high) <<< 8;
+
     always_ff @(posedge clk) begin
-        term_i <= 29'(product_ic) + 29'(product_qs);
-        term_q <= 29'(product_qc) - 29'(product_is);
+        term_i <= ic_high + 29'(product_ic_low) + qs_high + 29'(product_qs_low);
+        term_q <= qc_high + 29'(product_qc_low) - is_high - 29'(product_is_low);
     end
 
     // Accumulation
@@ -297,23 +329,12 @@ module doppler_transform (
     assign rounded_i = sum_i[31:14] + {17'd0, sum_i[13]};
     assign rounded_q = sum_q[31:14] + {17'd0, sum_q[13]};
 
-    always_comb begin
-        if (rounded_i > 18'sd32767) begin
-            bin_i = 16'sd32767;
-        end else if (rounded_i < -18'sd32768) begin
-            bin_i = -16'sd32768;
-        end else begin
-            bin_i = rounded_i[15:0];
-        end
-
-        if (rounded_q > 18'sd32767) begin
-            bin_q = 16'sd32767;
-        end else if (rounded_q < -18'sd32768) begin
-            bin_q = -16'sd32768;
-        end else begin
-            bin_q = rounded_q[15:0];
-        end
-    end
+    assign bin_i = (rounded_i > 18'sd32767)  ? 16'sd32767
+                 : (rounded_i < -18'sd32768) ? -16'sd32768
+                 : rounded_i[15:0];
+    assign bin_q = (rounded_q > 18'sd32767)  ? 16'sd32767
+                 : (rounded_q < -18'sd32768) ? -16'sd32768
+                 : rounded_q[15:0];
 
     // Memory port
     always_ff @(posedge clk or negedge rst_n) begin

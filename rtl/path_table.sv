@@ -37,12 +37,16 @@ module path_table (
 
     localparam int SLOTS = 8;
 
+    // Only the header flag and the list fields are kept, since the other
+    // bits are ignored and would cost four 64-bit registers.
+    localparam logic [63:0] FIELD_MASK = 64'h8000_0FFF_0FFF_FFFF;
+
     // Pin registers
     logic [63:0] in_data;
     logic        in_valid;
 
     always_ff @(posedge clk) begin
-        in_data <= path_list_data;
+        in_data <= path_list_data & FIELD_MASK;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
