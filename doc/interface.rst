@@ -252,6 +252,9 @@ The ring carries packets of six bytes. A packet is six consecutive cycles with
 ``ring_in_valid`` high, and runs of more than six valid bytes carry several
 packets back to back. An idle cycle restarts the byte count, so a packet cut
 by a ring reset is dropped and the next one after an idle cycle is decoded.
+The node's own reset ends three ``ring_clk`` cycles after ``ring_rst_n``
+rises. A packet that starts before then is dropped whole, and every packet
+that starts after an idle cycle from then on is decoded.
 
 .. list-table::
    :header-rows: 1

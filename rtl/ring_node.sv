@@ -98,24 +98,21 @@ module ring_node (
     end
 
     // Ring input registers at the pins
+    // They have no reset, so the idle flag below sees the pins' real history
+    // while the node's own reset is still releasing. A packet that began in
+    // those cycles then finds no idle cycle before its later bytes and is
+    // dropped whole instead of being decoded from its middle.
     logic [7:0] in_data;
     logic       in_valid;
 
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-        if (!ring_rst_n) begin
-            in_valid <= 1'b0;
-            in_data <= '0;
-        end else begin
-            in_valid <= ring_in_valid;
-            in_data <= ring_in_data;
-        end
+    always_ff @(posedge ring_clk) begin
+        in_valid <= ring_in_valid;
+        in_data <= ring_in_data;
     end
 
     // Packet framing
     // After a ring reset the node waits for an idle cycle, so the tail of a
     // packet cut by the reset is dropped rather than decoded as a new packet.
-    // The idle flag has no reset, so an idle cycle at the end of the reset
-    // also counts and a packet may start in the first cycle after it.
     logic       previous_idle;
     logic       aligned;
     logic [2:0] byte_index;
