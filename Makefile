@@ -1,0 +1,86 @@
+PROJECT_ROOT := $(CURDIR)
+BUILD ?= $(PROJECT_ROOT)/build/flow
+THREADS ?= 8
+VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF ?= signoff
+CONFIG = signoff/otfs_demod.toml
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan pdn place stitch cts repair route final \
+        ci bench early check-floorplan signoff clean FORCE
+
+all: place
+
+# Input fingerprints
+# A stage runs again when the content of one of its inputs changes, not its
+# date. Each .inputs file is rewritten only when the hashes differ.
+define fingerprint
+$(BUILD)/$(1).inputs: $(2) FORCE
+	@mkdir -p $(BUILD)/logs
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Synthesis
+ORFS_WORK = $(BUILD)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/otfs_demod/base
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+       WORK_HOME=$(ORFS_WORK) PROJECT_ROOT=$(PROJECT_ROOT) \
+       VERILOG_FILES="$(VERILOG_FILES)" NUM_CORES=$(THREADS)
+
+$(eval $(call fingerprint,synth,$(VERILOG_FILES) flow/config.mk constraints/otfs_demod_func.sdc,$(VERILOG_FILES)))
+
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	$(ORFS) clean_synth > /dev/null
+	$(ORFS) do-yosys-canonicalize do-yosys 2>&1 | tee $(BUILD)/logs/synth.log > /dev/null
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/ihp-sg13g2/otfs_demod/base/synth_stat.txt $(BUILD)/synth_stat.txt
+
+synth: $(BUILD)/synth.v
+
+# Physical stages
+# Each stage is one OpenROAD script that reads the database of the stage
+# before it and writes its own, so a run restarts at the first stage whose
+# inputs changed. Later stages join by adding a line here.
+COMMON_INPUTS = flow/common.tcl constraints/otfs_demod_func.sdc constraints/otfs_demod_shift.sdc
+STAGE_ENV = PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
+
+define stage
+$(eval $(call fingerprint,$(1),$(2) flow/$(1).tcl $(COMMON_INPUTS),threads $(THREADS)))
+$(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
+	$(STAGE_ENV) openroad -exit -no_init -no_splash -threads $(THREADS) flow/$(1).tcl \
+	    > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 20 $(BUILD)/logs/$(1).log; exit 1; }
+$(1): $(BUILD)/$(1).odb
+endef
+
+$(eval $(call stage,floorplan,$(BUILD)/synth.v))
+$(eval $(call stage,scan,$(BUILD)/floorplan.odb))
+$(eval $(call stage,pdn,$(BUILD)/scan.odb))
+$(eval $(call stage,place,$(BUILD)/pdn.odb))
+$(eval $(call stage,stitch,$(BUILD)/place.odb))
+$(eval $(call stage,cts,$(BUILD)/stitch.odb))
+$(eval $(call stage,repair,$(BUILD)/cts.odb))
+$(eval $(call stage,route,$(BUILD)/repair.odb))
+$(eval $(call stage,final,$(BUILD)/route.odb))
+
+# Checks
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+
+early: $(BUILD)/place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place.odb --out build/signoff_early
+
+check-floorplan: $(BUILD)/place.odb
+	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(BUILD)/place.odb
+
+ci: bench place early check-floorplan
+
+signoff: $(BUILD)/final.odb
+	$(SIGNOFF) run $(CONFIG)
+
+clean:
+	rm -rf $(BUILD)

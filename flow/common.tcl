@@ -1,0 +1,81 @@
+# Shared set-up of the otfs_demod stage scripts
+
+set project_root $::env(PROJECT_ROOT)
+set build_dir $::env(BUILD_DIR)
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set_thread_count $thread_count
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+
+# Signals stay on Metal2 to Metal5, TopMetal1 carries the supply straps and
+# TopMetal2 belongs to the chip.
+set signal_layers {Metal2 Metal5}
+
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Scan equivalents of the mapped flops
+set scan_masters {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Corners
+# Slow is the sign-off corner for setup; hold is repaired at fast as well.
+proc read_corners {} {
+    global platform_dir sram_dir sram_masters
+    define_corners slow fast
+    read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    foreach master $sram_masters {
+        read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
+        read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+    }
+}
+
+proc read_physical_libraries {} {
+    global platform_dir sram_dir sram_masters
+    read_lef $platform_dir/lef/sg13g2_tech.lef
+    read_lef $platform_dir/lef/sg13g2_stdcell.lef
+    foreach master $sram_masters {
+        read_lef $sram_dir/lef/$master.lef
+    }
+}
+
+# The flow reads the functional constraints with the scan pins left free,
+# so that repair sees the shift paths too.
+proc read_constraints {} {
+    global project_root
+    set ::flow_scan_free 1
+    read_sdc $project_root/constraints/otfs_demod_func.sdc
+}
+
+proc set_parasitic_model {} {
+    global platform_dir signal_layers
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal [join $signal_layers -]
+}
+
+# Open the database of an earlier stage with its timing set-up
+proc open_stage {name} {
+    global build_dir dont_use_cells
+    read_corners
+    read_db $build_dir/$name.odb
+    read_constraints
+    set_parasitic_model
+    set_dont_use $dont_use_cells
+}
+
+proc save_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb.partial
+    file rename -force $build_dir/$name.odb.partial $build_dir/$name.odb
+}

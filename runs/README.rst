@@ -1,0 +1,37 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the slow
+corner (1.08 V, 125 C) with 5% OCV. Before the clock tree, clocks are ideal and
+wires are estimated from placement. Figures rest on the kit's SRAM Liberty
+views at each corner. Area is standard-cell area as placed, without the
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`first_placement`
+     - detailed placement
+     - -2.24
+     - -157.45
+     - not timed
+     - not routed
+     - not routed
+     - 1,312,749
+   * - :doc:`first_placement` (RTL update)
+     - detailed placement
+     - -0.81
+     - -34.90
+     - not timed
+     - not routed
+     - not routed
+     - 1,341,397
