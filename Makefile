@@ -10,7 +10,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place stitch cts repair route final \
-        ci bench early check-floorplan signoff clean FORCE
+        ci bench function early check-floorplan signoff clean FORCE
 
 all: place
 
@@ -71,13 +71,16 @@ $(eval $(call stage,final,$(BUILD)/route.odb))
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff_bench
 
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
+
 early: $(BUILD)/place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place.odb --out build/signoff_early
 
 check-floorplan: $(BUILD)/place.odb
 	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(BUILD)/place.odb
 
-ci: bench place early check-floorplan
+ci: function place early check-floorplan
 
 signoff: $(BUILD)/final.odb
 	$(SIGNOFF) run $(CONFIG)

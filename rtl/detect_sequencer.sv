@@ -2,8 +2,8 @@
 // with its path list, and runs the observation and variable passes of each iteration.
 // Within a pass one counter walks the cells (Doppler outer, delay inner, four slots a
 // cell) and every bank address, lane strobe and phase index is registered from it, so
-// all of them reach the pins in the cycle after the count. A pass drains before the
-// next one starts.
+// they reach the pins in the cycle after the count. The variable pass delays its belief
+// reads and lane strobes by one more cycle. A pass drains before the next one starts.
 module detect_sequencer #(
     parameter int EDGE_LANES = 2
 ) (
@@ -93,10 +93,11 @@ module detect_sequencer #(
     localparam int PASS_CYCLES = 2048 / EDGE_LANES;
     localparam int DOPPLER_BITS = (EDGE_LANES > 1) ? 3 : 4;
 
-    // Write delays from the read of a cell's or symbol's first edge to its write,
-    // set by the lane pipelines.
-    localparam int OBS_WRITE_DELAY = 9;
-    localparam int VAR_WRITE_DELAY = 16;
+    // Write delays from the count of a cell's or symbol's first edge to its write,
+    // set by the lane pipelines. The variable pass reads beliefs a cycle after the
+    // count, so its 17 is 16 cycles from the belief read.
+    localparam int OBS_WRITE_DELAY = 13;
+    localparam int VAR_WRITE_DELAY = 17;
     localparam int OBS_LAST = PASS_CYCLES - 4 + OBS_WRITE_DELAY;
     localparam int VAR_LAST = PASS_CYCLES - 4 + VAR_WRITE_DELAY;
 
@@ -467,6 +468,31 @@ module detect_sequencer #(
     assign writing = (state == OBS_PASS || state == VAR_PASS) && (write_count < 12'(PASS_CYCLES))
                    && (write_count[1:0] == 2'd0);
 
+    // The variable pass issues its observation reads and phase indices from the
+    // count, and its belief reads and lane strobes a cycle later, which gives the
+    // lanes a cycle for the residual product before the belief arrives.
+    logic       lag_valid;
+    logic [1:0] lag_slot;
+    logic       lag_read_enable;
+    logic [7:0] lag_read_address;
+    logic       lag_read_swap;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lag_valid <= 1'b0;
+            lag_slot <= '0;
+            lag_read_enable <= 1'b0;
+            lag_read_address <= '0;
+            lag_read_swap <= 1'b0;
+        end else begin
+            lag_valid <= reading && !observing;
+            lag_slot <= slot;
+            lag_read_enable <= reading && !observing && (iteration != 4'd1) && (slot == 2'd0);
+            lag_read_address <= {symbol_column[2:0], symbol_row};
+            lag_read_swap <= symbol_column[3];
+        end
+    end
+
     // registered strobes and addresses, on the pins one cycle after the count
     logic [2:0][EDGE_LANES-1:0] sample_pipe;
 
@@ -499,8 +525,8 @@ module detect_sequencer #(
             var_clock_enable <= 1'b0;
         end else begin
             obs_edge_valid <= reading && observing;
-            var_edge_valid <= reading && !observing;
-            edge_slot <= slot;
+            var_edge_valid <= lag_valid;
+            edge_slot <= observing ? slot : lag_slot;
             prior <= (iteration == 4'd1);
 
             // frame buffer: lane 0 in slot 0, lane 1 in slot 2
@@ -531,9 +557,15 @@ module detect_sequencer #(
             // belief banks: the old parity is read, the new one written
             belief_read_parity <= !iteration[0];
             belief_write_parity <= iteration[0];
-            belief_read_enable <= reading && (iteration != 4'd1) && (observing || slot == 2'd0);
-            belief_read_address <= {symbol_column[2:0], symbol_row};
-            belief_read_swap <= symbol_column[3];
+            if (observing) begin
+                belief_read_enable <= reading && (iteration != 4'd1);
+                belief_read_address <= {symbol_column[2:0], symbol_row};
+                belief_read_swap <= symbol_column[3];
+            end else begin
+                belief_read_enable <= lag_read_enable;
+                belief_read_address <= lag_read_address;
+                belief_read_swap <= lag_read_swap;
+            end
             belief_write_enable <= writing && !observing;
             belief_write_address <= {write_count[9:7], write_count[6:2]};
             belief_write_swap <= (EDGE_LANES == 1) && write_count[10];

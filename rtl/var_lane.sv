@@ -1,7 +1,8 @@
 // Variable-node lane: scores the four points of one symbol from its four edges and
-// writes the damped new belief. Edges arrive one a cycle with the symbol's old belief
-// alongside edge 0, and the symbol's write data is ready 16 cycles after its belief
-// read was issued. Each stage holds at most one multiplier level or one table look-up.
+// writes the damped new belief. Edges arrive one a cycle, their observation words and
+// coefficients one cycle ahead of the symbol's old belief, and the symbol's write data
+// is ready 16 cycles after its belief read was issued. Each stage holds at most one
+// multiplier level or one table look-up.
 module var_lane (
     input  logic               clk,
     input  logic               rst_n,
@@ -35,30 +36,66 @@ module var_lane (
         end
     end
 
-    // stage 3: residual times conj(g), symbol statistics
+    // stage 2: residual times conj(g), partial products
+    // The observation word and the coefficient are read a cycle ahead of the
+    // belief, so they reach the lane in stage 2. Each coefficient is split into a
+    // signed upper and an unsigned lower half.
     logic signed [17:0] residual_i;
     logic signed [17:0] residual_q;
-    logic [27:0]        cell_variance;
-    logic signed [31:0] weight_i_full;
-    logic signed [31:0] weight_q_full;
+    logic signed [6:0]  coefficient_i_high;
+    logic signed [6:0]  coefficient_q_high;
+    logic signed [6:0]  coefficient_i_low;
+    logic signed [6:0]  coefficient_q_low;
 
     assign residual_i = observation_data[17:0];
     assign residual_q = observation_data[35:18];
-    assign cell_variance = observation_data[63:36];
-    assign weight_i_full = residual_i * coefficient_i + residual_q * coefficient_q + 32'sd512;
-    assign weight_q_full = residual_q * coefficient_i - residual_i * coefficient_q + 32'sd512;
+    assign coefficient_i_high = coefficient_i[12:6];
+    assign coefficient_q_high = coefficient_q[12:6];
+    assign coefficient_i_low = {1'b0, coefficient_i[5:0]};
+    assign coefficient_q_low = {1'b0, coefficient_q[5:0]};
+
+    logic signed [24:0] product_ii_high;
+    logic signed [24:0] product_qq_high;
+    logic signed [24:0] product_qi_high;
+    logic signed [24:0] product_iq_high;
+    logic signed [24:0] product_ii_low;
+    logic signed [24:0] product_qq_low;
+    logic signed [24:0] product_qi_low;
+    logic signed [24:0] product_iq_low;
+    logic [27:0]        variance_2;
+
+    always_ff @(posedge clk) begin
+        product_ii_high <= residual_i * coefficient_i_high;
+        product_qq_high <= residual_q * coefficient_q_high;
+        product_qi_high <= residual_q * coefficient_i_high;
+        product_iq_high <= residual_i * coefficient_q_high;
+        product_ii_low <= residual_i * coefficient_i_low;
+        product_qq_low <= residual_q * coefficient_q_low;
+        product_qi_low <= residual_q * coefficient_i_low;
+        product_iq_low <= residual_i * coefficient_q_low;
+        variance_2 <= observation_data[63:36];
+    end
+
+    // stage 3: weight sums, symbol statistics
+    logic signed [31:0] weight_i_full;
+    logic signed [31:0] weight_q_full;
+
+    assign weight_i_full = (32'(product_ii_high) <<< 6) + 32'(product_ii_low) + (32'(product_qq_high) <<< 6)
+                         + 32'(product_qq_low) + 32'sd512;
+    assign weight_q_full = (32'(product_qi_high) <<< 6) + 32'(product_qi_low) - (32'(product_iq_high) <<< 6)
+                         - 32'(product_iq_low) + 32'sd512;
 
     logic [31:0]        old_belief;
     logic signed [17:0] spread_even;
     logic signed [17:0] spread_odd;
     logic signed [17:0] spread_power;
-    logic signed [22:0] symbol_variance_full;
+    logic signed [17:0] spread_excess;
 
     assign old_belief = prior ? {4{8'd64}} : belief_data;
     assign spread_even = $signed({10'd0, old_belief[7:0]}) - $signed({10'd0, old_belief[23:16]});
     assign spread_odd = $signed({10'd0, old_belief[15:8]}) - $signed({10'd0, old_belief[31:24]});
     assign spread_power = spread_even * spread_even + spread_odd * spread_odd;
-    assign symbol_variance_full = 23'sd2097152 - (23'(spread_power) <<< 5);
+    assign spread_excess = spread_power - 18'sd65536;
 
     logic signed [21:0] weight_i;
     logic signed [21:0] weight_q;
@@ -66,18 +103,18 @@ module var_lane (
     logic [13:0]        power;
     logic signed [11:0] mean_i;
     logic signed [11:0] mean_q;
-    logic [21:0]        symbol_variance;
+    logic signed [17:0] variance_negated;
     logic [31:0]        old_belief_a;
 
     always_ff @(posedge clk) begin
         weight_i <= 22'(weight_i_full >>> 10);
         weight_q <= 22'(weight_q_full >>> 10);
-        variance_3 <= cell_variance;
+        variance_3 <= variance_2;
         power <= path_power[14 * slot_pipe[3] +: 14];
         if (first_pipe[3]) begin
             mean_i <= 12'((spread_even + spread_odd) <<< 2);
             mean_q <= 12'((spread_even - spread_odd) <<< 2);
-            symbol_variance <= symbol_variance_full[22] ? 22'd0 : symbol_variance_full[21:0];
+            variance_negated <= spread_excess[17] ? spread_excess : 18'sd0;
             old_belief_a <= old_belief;
         end
     end
@@ -86,14 +123,16 @@ module var_lane (
     logic signed [14:0] power_signed;
     logic signed [33:0] own_i_full;
     logic signed [33:0] own_q_full;
-    logic [35:0]        own_variance;
+    logic signed [22:0] variance_scaled;
     logic signed [39:0] remaining_full;
 
     assign power_signed = {1'b0, power};
     assign own_i_full = power_signed * mean_i + (34'(weight_i) <<< 10) + 34'sd512;
     assign own_q_full = power_signed * mean_q + (34'(weight_q) <<< 10) + 34'sd512;
-    assign own_variance = power * symbol_variance;
-    assign remaining_full = $signed({2'b00, variance_3, 10'd0}) + 40'sd511 - $signed({4'd0, own_variance});
+    // The symbol variance is held negated, so the own variance enters the sum as a
+    // product term rather than a second subtraction after the multiplier.
+    assign variance_scaled = {variance_negated, 5'd0};
+    assign remaining_full = 40'(power_signed) * 40'(variance_scaled) + $signed({2'b00, variance_3, 10'd511});
 
     logic signed [23:0] sum_i;
     logic signed [23:0] sum_q;

@@ -9,6 +9,9 @@ build/signoff_early`` and ``scripts/check_floorplan.py`` on the same database.
 It ran twice, because the RTL changed between the two runs. The second run is
 the one in the table of runs.
 
+.. image:: first_placement.png
+   :width: 100%
+
 Size
 ====
 
