@@ -357,3 +357,85 @@ have their own ``clock_gate`` (``sg13g2_slgcp_1``), closed while the unit is
 idle and opened by ``scan_en``. Full scan uses eight chains, seven in the core
 domain and one in the ring domain. A chain never ends on the first stage of a
 synchroniser.
+
+Size and lane count
+===================
+
+The plan put the block near 31,000 instances with two lanes. The first
+synthesis of the complete RTL (Yosys with ABC on the slow library, flops not
+yet mapped, at commit 835ecf9) counted the cells for both lane counts that
+the memories can feed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``EDGE_LANES``
+     - Cells
+     - Frame cycles (8 iterations)
+   * - 1
+     - 43,711
+     - about 33,200
+   * - 2
+     - 70,436
+     - 16,597 (bench, run ``test=workload``)
+
+One lane comes nearer the planned size but misses the 17,500-cycle frame
+budget by almost a factor of two, so ``EDGE_LANES`` stays at 2 and the
+planned size is corrected to about 70,000 logic cells. Most of the size is in
+the variable lanes. Each edge needs the 18 by 13 complex residual product, the
+own-share corrections, the variance product, two reciprocal scalings, four
+normalisation products and the damping, and each of these is a multiplier of
+its own because the lane takes one edge per cycle. The limits' ceiling of
+62,000 cells, which the synthesised netlist may exceed by half, still holds.
+
+Floorplan
+=========
+
+The block is a 4:1 strip. Its core is sized in the floorplan script from the
+synthesised cell area plus the scan growth and the 594,244 um2 of the nine
+macros, at 53% utilisation. The two macro rows lie along the long edges with
+their pin edges facing the central band, the north row in R0 and the south
+row in MX. From west to east the north row holds ``u_obs_bank0``,
+``u_belief_p0_h0``, a gap for the output stage and the LLR pins,
+``u_belief_p0_h1`` and ``u_obs_bank1``. The south row holds ``u_path_mem``,
+``u_belief_p1_h0``, ``u_frame_buf0``, a gap for the frame writer, the
+transform and the sample and path-list pins, ``u_frame_buf1`` and
+``u_belief_p1_h1``.
+
+The south row is the longer, at 2,451 um of macros. With its three joints of
+at least 5 um and a gap of at least 300 um, the rows need a core of at least
+2,785 um. At the corrected size the 53% core comes out wider than that (3,687
+by 922 um in run ``first_placement``), so the area sets the width and each
+gap is about 1,100 um wide. Every joint keeps 5 um, the sides that face a gap
+keep 10 um, and each pin edge keeps a 30 um halo. The macros block Metal1 to
+Metal4, so signals cross a row only in its gap.
+
+Lane 0 sits in the west half of the band between the banks of Doppler half 0,
+and lane 1 in the east half. The sequencer and the bank switch sit near the
+centre. The ring node sits at the east end beside its pins, and the clock,
+reset and scan pins enter at the west end.
+
+Clock structure
+===============
+
+Both trees start at the west pins. The core tree runs a trunk along the band
+and branches to each macro row. Each SRAM's clock pin and its capture flops
+hang on the same branch, so the 6.4 ns read of the 512x32 macros and the 5.2
+ns read of the others keep their slack. The four clock gates sit at the roots
+of their units' branches.
+
+At 8.70 ns the SRAM read leaves about 1.1 ns of the period for the capture
+flop's setup, the uncertainty and skew between the macro's clock pin and its
+capture flops. The flops are placed at the pin edge, and the skew between
+them is held under 0.2 ns.
+
+Power
+=====
+
+Metal1 followpins run under every row and join TopMetal1 straps, 4 um wide,
+every 75.6 um, running north to south over the whole strip. The straps are
+the block's supply pins. Over each macro, Metal5 straps cross its Metal4
+supply pins and join the TopMetal1 straps. The feed points are those of the
+integration notes, one for each net every 120 um along each strap.
+
+The whole 3% static drop belongs to this one level.
