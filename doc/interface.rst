@@ -314,7 +314,8 @@ unused address, are answered with the packet's data unchanged.
 
 Counters stop at their largest value. The status registers are copies of the
 core's figures, renewed after each frame's TLAST, after a core reset, and on
-request after a ring reset.
+request after a ring reset. Between these renewals they hold their values, so a drop
+counted after a frame's TLAST shows in ``DROPS`` only after the next TLAST.
 
 Where requests meet
 ===================

@@ -347,7 +347,9 @@ reset, so a reset of one side alone never changes a word while the other side
 loads it. A receiver leaving reset copies its last-seen toggle from its
 synchroniser during its first three cycles without taking a word, then
 toggles its request line once. A sender publishes once on leaving reset and
-again on every request.
+again on every request. After each publish the sender holds its word for at least
+two cycles of its own clock before it loads another, so a word is never
+changed while the receiver's synchroniser is still passing its toggle.
 
 Clock gating and scan
 ---------------------

@@ -710,6 +710,10 @@ module otfs_demod_tb;
     push_frame(SINGLE_PATH, 8'hFF);
     expect_stale += 1;
     expect_no_list += 1;
+    // A second frame without a list takes the buffer that frame FE frees, so
+    // one of the two waits in each buffer.
+    push_frame(TWO_PATHS, 8'hF0);
+    expect_no_list += 1;
     push_frame(WORKLOAD_B, 8'h00);
     expect_frame(WORKLOAD_B, 8'h00);
 
@@ -739,7 +743,11 @@ module otfs_demod_tb;
     check_status("path-list cases");
 
     // The discarded-word count stops at 255, which shows after the next frame.
+    // Until that TLAST renews the status, DROPS keeps its old value.
     for (int index = 0; index < 256; index++) list_queue.push_back(list_word(TWO_PATHS, 1 + index % 4, 8'h00));
+    wait_inputs_drained("stray words");
+    #(SETTLE_NS);
+    expect_register(ADDRESS_DROPS, expected_drops(), "DROPS before the next TLAST");
     expect_words += 256;
     push_list(SINGLE_PATH, 8'h04);
     push_frame(SINGLE_PATH, 8'h04);
