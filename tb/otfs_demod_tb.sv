@@ -988,6 +988,25 @@ module otfs_demod_tb;
     #1000;
     check_status("frame after a core reset in mid-output");
 
+    // core reset after three words of a path list
+    push_list(CONFIG_SHORT, 8'h08);
+    while (list_queue.size() > 2) @(posedge core_clk);
+    #2;
+    start_core_reset();
+    // The words still queued arrive after the reset with no header before
+    // them. A word taken just before the reset dies in it uncounted.
+    expect_words = list_queue.size();
+    if (expect_words == 0) fail("the list was taken whole before the core reset");
+    #400;
+    core_rst_n = 1'b1;
+    push_resync();
+    push_list(CONFIG_SHORT, 8'h09);
+    push_frame(CONFIG_SHORT, 8'h09);
+    expect_frame(CONFIG_SHORT, 8'h09);
+    wait_frames_out(4, "frame after a core reset in mid-list");
+    #1000;
+    check_status("frame after a core reset in mid-list");
+
     // ring reset in the middle of a packet that would write CONTROL
     push_frame(SINGLE_PATH, 8'h07);
     packets.push_back(packet(8'h00, 1'b1, ADDRESS_CONTROL, 32'h0000_01C3));
@@ -1011,7 +1030,7 @@ module otfs_demod_tb;
     // the next frame takes the default configuration
     push_list(SINGLE_PATH, 8'h07);
     expect_frame(SINGLE_PATH, 8'h07);
-    wait_frames_out(4, "frame after a ring reset", 80000);
+    wait_frames_out(5, "frame after a ring reset", 80000);
     #1000;
     check_status("frame after a ring reset");
 
