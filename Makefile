@@ -67,6 +67,24 @@ $(eval $(call stage,repair,$(BUILD)/cts.odb))
 $(eval $(call stage,route,$(BUILD)/repair.odb))
 $(eval $(call stage,final,$(BUILD)/route.odb))
 
+# The final stage streams the GDS after it writes final.odb
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	test -s $@
+
+# Hand-off views
+# One OpenROAD session a corner, since a session with several corners loaded
+# writes the slow clock-to-output into the fast model.
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow typical fast
+
+views: $(BUILD)/final.gds flow/views.tcl
+	mkdir -p $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	    $(STAGE_ENV) CORNER=$$corner openroad -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl \
+	        > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final.gds $(VIEWS)/otfs_demod.gds
+
 # Checks
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff_bench
@@ -82,8 +100,20 @@ check-floorplan: $(BUILD)/place.odb
 
 ci: function place early check-floorplan
 
-signoff: $(BUILD)/final.odb
-	$(SIGNOFF) run $(CONFIG)
+# Sign-off
+# From a clean checkout this builds every stage to the GDS first.
+signoff: $(BUILD)/final.gds
+	$(SIGNOFF) run $(CONFIG) --out build/signoff
+	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(BUILD)/place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Own checks
+.PHONY: four-state scan-shift
+
+four-state:
+	scripts/four_state_sim.sh
+
+scan-shift:
+	scripts/scan_shift_sim.py --threads 2

@@ -342,7 +342,10 @@ module llr_output (
             out_beat <= '0;
         end else if (out_load) begin
             out_valid <= skid_valid | pop;
-            out_beat <= skid_valid ? skid_beat : queue_head;
+            // An empty queue's head was never written, so the beat holds.
+            if (skid_valid | pop) begin
+                out_beat <= skid_valid ? skid_beat : queue_head;
+            end
         end
     end
 
