@@ -127,22 +127,34 @@ module var_lane (
     logic signed [39:0] remaining_full;
 
     assign power_signed = {1'b0, power};
-    assign own_i_full = power_signed * mean_i + (34'(weight_i) <<< 10) + 34'sd512;
-    assign own_q_full = power_signed * mean_q + (34'(weight_q) <<< 10) + 34'sd512;
     // The symbol variance is held negated, so the own variance enters the sum as a
     // product term rather than a second subtraction after the multiplier.
     assign variance_scaled = {variance_negated, 5'd0};
     assign remaining_full = 40'(power_signed) * 40'(variance_scaled) + $signed({2'b00, variance_3, 10'd511});
 
-    logic signed [23:0] sum_i;
-    logic signed [23:0] sum_q;
+    // The own products are added to the weights in stage 5, so this stage
+    // holds one multiplier and its register only.
+    logic signed [25:0] own_i_product;
+    logic signed [25:0] own_q_product;
+    logic signed [21:0] weight_i_4;
+    logic signed [21:0] weight_q_4;
     logic signed [29:0] remaining;
 
     always_ff @(posedge clk) begin
-        sum_i <= 24'(own_i_full >>> 10);
-        sum_q <= 24'(own_q_full >>> 10);
+        own_i_product <= power_signed * mean_i;
+        own_q_product <= power_signed * mean_q;
+        weight_i_4 <= weight_i;
+        weight_q_4 <= weight_q;
         remaining <= 30'(remaining_full >>> 10);
     end
+
+    logic signed [23:0] sum_i;
+    logic signed [23:0] sum_q;
+
+    assign own_i_full = 34'(own_i_product) + (34'(weight_i_4) <<< 10) + 34'sd512;
+    assign own_q_full = 34'(own_q_product) + (34'(weight_q_4) <<< 10) + 34'sd512;
+    assign sum_i = 24'(own_i_full >>> 10);
+    assign sum_q = 24'(own_q_full >>> 10);
 
     // stage 5: variance floor, normalisation and reciprocal
     // The leading one of the mantissa is implied, so only its lower 7 bits
@@ -238,25 +250,63 @@ module var_lane (
     end
 
     // stage 11: distances to the best point
-    logic signed [17:0] magnitude_1;
-    logic signed [17:0] magnitude_2;
-    logic signed [17:0] top;
-    logic [3:0][17:0]   distance;
+    // The distance of point j is max(|S1|, |S2|) minus its score. Each case of
+    // the signs gives every distance as one of 0, +-2 S1, +-2 S2, +-(S1 - S2)
+    // and +-(S1 + S2), so all candidates are formed and clamped side by side
+    // and the signs pick them. |S1| >= |S2| exactly when S1 - S2 and S1 + S2
+    // have equal signs; at equal magnitudes both cases give the same result.
+    function automatic logic [6:0] clamp_index(input logic signed [17:0] value);
+        return (value > 18'sd127) ? 7'd127 : value[6:0];
+    endfunction
 
-    assign magnitude_1 = score_1[15] ? -18'(score_1) : 18'(score_1);
-    assign magnitude_2 = score_2[15] ? -18'(score_2) : 18'(score_2);
-    assign top = (magnitude_1 > magnitude_2) ? magnitude_1 : magnitude_2;
-    assign distance[0] = top - 18'(score_1);
-    assign distance[1] = top - 18'(score_2);
-    assign distance[2] = top + 18'(score_1);
-    assign distance[3] = top + 18'(score_2);
+    logic signed [17:0] score_difference;
+    logic signed [17:0] score_sum;
+    logic               first_larger;
+    logic [6:0]         twice_1;
+    logic [6:0]         twice_1_negated;
+    logic [6:0]         twice_2;
+    logic [6:0]         twice_2_negated;
+    logic [6:0]         difference_index;
+    logic [6:0]         difference_negated;
+    logic [6:0]         sum_index;
+    logic [6:0]         sum_negated;
+
+    assign score_difference = 18'(score_1) - 18'(score_2);
+    assign score_sum = 18'(score_1) + 18'(score_2);
+    assign first_larger = score_difference[17] == score_sum[17];
+    assign twice_1 = clamp_index(18'(score_1) <<< 1);
+    assign twice_1_negated = clamp_index(-(18'(score_1) <<< 1));
+    assign twice_2 = clamp_index(18'(score_2) <<< 1);
+    assign twice_2_negated = clamp_index(-(18'(score_2) <<< 1));
+    assign difference_index = clamp_index(score_difference);
+    assign difference_negated = clamp_index(18'(score_2) - 18'(score_1));
+    assign sum_index = clamp_index(score_sum);
+    assign sum_negated = clamp_index(-18'(score_1) - 18'(score_2));
 
     logic [3:0][6:0] weight_index;
 
     always_ff @(posedge clk) begin
         if (first_pipe[11]) begin
-            for (int j = 0; j < 4; j++) begin
-                weight_index[j] <= (distance[j] > 18'd127) ? 7'd127 : distance[j][6:0];
+            if (first_larger && !score_1[15]) begin
+                weight_index[0] <= 7'd0;
+                weight_index[1] <= difference_index;
+                weight_index[2] <= twice_1;
+                weight_index[3] <= sum_index;
+            end else if (first_larger) begin
+                weight_index[0] <= twice_1_negated;
+                weight_index[1] <= sum_negated;
+                weight_index[2] <= 7'd0;
+                weight_index[3] <= difference_negated;
+            end else if (!score_2[15]) begin
+                weight_index[0] <= difference_negated;
+                weight_index[1] <= 7'd0;
+                weight_index[2] <= sum_index;
+                weight_index[3] <= twice_2;
+            end else begin
+                weight_index[0] <= sum_negated;
+                weight_index[1] <= twice_2_negated;
+                weight_index[2] <= difference_index;
+                weight_index[3] <= 7'd0;
             end
         end
     end
