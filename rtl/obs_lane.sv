@@ -44,7 +44,19 @@ module obs_lane (
     logic signed [8:0]  spread_even_full;
     logic signed [8:0]  spread_odd_full;
 
-    assign belief = prior ? {4{8'd64}} : belief_data;
+    // A local copy of the prior flag, which changes only between passes, so
+    // the sequencer's wire across the band stays out of the statistics stage.
+    logic prior_held;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prior_held <= 1'b1;
+        end else begin
+            prior_held <= prior;
+        end
+    end
+
+    assign belief = prior_held ? {4{8'd64}} : belief_data;
     assign spread_even_full = $signed({1'b0, belief[7:0]}) - $signed({1'b0, belief[23:16]});
     assign spread_odd_full = $signed({1'b0, belief[15:8]}) - $signed({1'b0, belief[31:24]});
 

@@ -91,7 +91,19 @@ module var_lane (
     logic signed [17:0] spread_power;
     logic signed [17:0] spread_excess;
 
-    assign old_belief = prior ? {4{8'd64}} : belief_data;
+    // A local copy of the prior flag, which changes only between passes, so
+    // the sequencer's wire across the band stays out of the statistics stage.
+    logic prior_held;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prior_held <= 1'b1;
+        end else begin
+            prior_held <= prior;
+        end
+    end
+
+    assign old_belief = prior_held ? {4{8'd64}} : belief_data;
     assign spread_even = $signed({10'd0, old_belief[7:0]}) - $signed({10'd0, old_belief[23:16]});
     assign spread_odd = $signed({10'd0, old_belief[15:8]}) - $signed({10'd0, old_belief[31:24]});
     assign spread_power = spread_even * spread_even + spread_odd * spread_odd;
