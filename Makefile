@@ -47,7 +47,7 @@ synth: $(BUILD)/synth.v
 # before it and writes its own, so a run restarts at the first stage whose
 # inputs changed. Later stages join by adding a line here.
 COMMON_INPUTS = flow/common.tcl constraints/otfs_demod_func.sdc constraints/otfs_demod_shift.sdc
-STAGE_ENV = PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
+STAGE_ENV = PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(BUILD) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
 
 define stage
 $(eval $(call fingerprint,$(1),$(2) flow/$(1).tcl $(COMMON_INPUTS),threads $(THREADS)))

@@ -1,0 +1,203 @@
+# Clock trees of otfs_demod
+source [file join [file dirname [info script]] common.tcl]
+open_stage stitch
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_clock_net [[$block findBTerm core_clk] getNet]
+
+# SRAM branches
+# Each SRAM clock pin shares one buffer beside the macro with the flops that
+# capture its read data. The read path, which has the least room of any, then
+# sees only the skew below that buffer. A capture flop takes A_DOUT on D
+# through at most three gates (the wrapper's hold mux).
+proc capture_flops {macro} {
+    set flops {}
+    set nets {}
+    foreach iterm [$macro getITerms] {
+        if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach sink [$net getITerms] {
+                set inst [$sink getInst]
+                if {[$sink isOutputSignal] || [[$inst getMaster] isBlock]} continue
+                if {[$inst findITerm SCD] ne "NULL"} {
+                    if {[[$sink getMTerm] getName] eq "D"} {
+                        lappend flops $inst
+                    }
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets [lsort -unique $next]
+    }
+    return [lsort -unique $flops]
+}
+
+set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set unit [lindex [split [$macro getName] /] 0]
+    set loads [list [$macro findITerm A_CLK]]
+    foreach flop [capture_flops $macro] {
+        set clock_pin [$flop findITerm CLK]
+        if {[$clock_pin getNet] eq $core_clock_net} {
+            lappend loads $clock_pin
+        }
+    }
+    set buffer [odb::dbInst_create $block $branch_master ${unit}_clock_branch]
+    set branch [odb::dbNet_create $block ${unit}_clock]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $core_clock_net
+    [$buffer findITerm X] connect $branch
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+
+    # Beside the clock pin, just clear of the pin halo
+    set box [[$macro findITerm A_CLK] getBBox]
+    set y [expr {[$macro getOrient] eq "MX" ? [$box yMax] + 32 * $dbu : [$box yMin] - 32 * $dbu}]
+    $buffer setLocation [$box xCenter] $y
+    $buffer setPlacementStatus PLACED
+    utl::report [format "%s: clock pin and %d capture flops on one branch" $unit [expr {[llength $loads] - 1}]]
+}
+detailed_placement
+
+# Trees
+# Liberty's fanout limit of 8 holds on the clock nets too, so leaf clusters
+# take 8 sinks at most. Both roots enter at the west end of the band. A fixed
+# buffer distance (100 or 200 um) and a 60 um cluster diameter gave the same
+# long leaf wires as the tool's own choice, with 0.5 ns more insertion delay,
+# so both are left to the tool. Non-default rules are left off, because
+# repair stops on them (ODB-0445).
+clock_tree_synthesis \
+    -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -apply_ndr none \
+    -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Legalise
+estimate_parasitics -placement
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Clock tree report
+# Latency of every register clock pin at each corner, from the sign-off
+# helper that the SDC sources, for each clock and for each branch below a
+# clock gate or an SRAM branch buffer.
+proc branch_of {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" || [string match *_clock_branch [$inst getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc summary {values} {
+    set sorted [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [list [llength $values] [lindex $sorted 0] $mean [lindex $sorted end]]
+}
+
+proc report_line {name corner values} {
+    global report
+    lassign [summary $values] count minimum mean maximum
+    puts $report [format "%-40s %-5s %6d %8.3f %8.3f %8.3f %8.3f" $name $corner $count $minimum $mean $maximum [expr {$maximum - $minimum}]]
+}
+
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set by_name {}
+set by_clock {}
+set by_branch {}
+dict for {clock pins} $latencies {
+    dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        dict for {corner time} $corners {
+            set ns [expr {$time * 1e9}]
+            dict set by_name $name $corner $ns
+            dict lappend by_clock "$clock $corner" $ns
+        }
+    }
+}
+
+set report [open $build_dir/reports/clock_tree.txt w]
+puts $report "Clock latency at the register clock pins, placement parasitics, in ns"
+puts $report [format "%-40s %-5s %6s %8s %8s %8s %8s" clock corner sinks minimum mean maximum skew]
+dict for {key values} $by_clock {
+    report_line {*}$key $values
+}
+
+# Branches
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    set branch [branch_of $inst]
+    set name [string map {\\ {}} [$inst getName]]/CLK
+    if {![dict exists $by_name $name]} continue
+    dict for {corner ns} [dict get $by_name $name] {
+        dict lappend by_branch "$branch $corner" $ns
+    }
+}
+puts $report "\nBy branch"
+foreach key [lsort [dict keys $by_branch]] {
+    report_line {*}$key [dict get $by_branch $key]
+}
+
+puts $report "\nSRAM clock pins"
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set pin [sta::find_pin [$macro getName]/A_CLK]
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        dict for {corner time} $corners {
+            puts $report [format "%-40s %-5s %8.3f" [$macro getName] $corner [expr {$time * 1e9}]]
+        }
+    }
+}
+# Longest clock nets
+set spans {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+    lappend spans [list $span [$net getName]]
+}
+puts $report "\nLongest clock nets (half perimeter, um)"
+foreach entry [lrange [lsort -real -decreasing -index 0 $spans] 0 4] {
+    puts $report [format "%-40s %8.0f" [lindex $entry 1] [lindex $entry 0]]
+}
+close $report
+report_clock_skew
+report_clock_latency
+
+save_stage cts

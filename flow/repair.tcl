@@ -1,0 +1,99 @@
+# Timing repair of otfs_demod after the clock tree
+source [file join [file dirname [info script]] common.tcl]
+
+# Constraints with the tree
+# The port budgets count from the mean clock arrival at the registers, which
+# exists only now. The SDC is sourced again with the tree built, so that each
+# port delay takes a reference pin. It is read once, before any parasitics:
+# read a second time in one session, repair worked on stale clock latencies
+# and left 0.6 ns of hold and 0.25 ns of setup that a fresh session found.
+set ::clock_tree_built 1
+open_stage cts
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc report_stage {label} {
+    utl::report "Timing $label"
+    report_tns
+    report_wns
+    report_worst_slack -max
+    report_worst_slack -min
+}
+report_stage "after the tree"
+
+# Electrical repair
+repair_design -slew_margin 10 -cap_margin 10
+
+# Setup
+# Repair sees both corners. The margin covers the loss from placement
+# estimates to global routing.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 200
+report_stage "after setup repair"
+
+# Rebuffer chains
+# repair_timing can string long chains of rebuffer cells on a side path and
+# fail there. Where a chain is longer than four, it goes, and setup repair
+# runs once more on the plain net.
+proc rebuffer_chains {} {
+    global block
+    set chains {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        set driver [$input getFirstOutput]
+        if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} continue
+        set chain [list [$inst getName]]
+        set output [[$inst findITerm X] getNet]
+        while {[llength [$output getITerms]] == 2} {
+            set next {}
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+                    set next [$iterm getInst]
+                }
+            }
+            if {$next eq ""} break
+            lappend chain [$next getName]
+            set output [[$next findITerm X] getNet]
+        }
+        if {[llength $chain] > 4} {
+            lappend chains $chain
+        }
+    }
+    return $chains
+}
+
+set chains [rebuffer_chains]
+set names [concat {*}$chains]
+utl::report "Rebuffer chains longer than four cells: [llength $chains], [llength $names] cells"
+if {[llength $names]} {
+    remove_buffers {*}$names
+    repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 200
+    report_stage "after the rebuffer chains"
+}
+
+# Hold
+# Hold is checked at both corners and binds at fast. The shift paths between
+# neighbouring flops of a chain are the shortest in the block. Hold repair may
+# not take setup slack: allowed to, it put 1,127 buffers on the gated trees'
+# skewed paths and took setup from -0.22 to -0.85 ns.
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+report_stage "after hold repair"
+
+# Legalise
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Reports
+report_stage "after repair"
+report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -format end
+report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 2 -fields {slew cap fanout}
+report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 10 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+utl::report "Instances: [llength [$block getInsts]]"
+
+save_stage repair

@@ -1,0 +1,43 @@
+# Hand-off views of otfs_demod, one corner a session
+source [file join [file dirname [info script]] common.tcl]
+
+# With several corners loaded, the fast view takes the slow clock-to-output
+# and hides hold misses at the chip level, so each corner has its own run.
+set corner $::env(CORNER)
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+set suffixes {
+    slow    {slow_1p08V_125C slow_1p08V_125C}
+    typical {typ_1p20V_25C typ_1p20V_25C}
+    fast    {fast_1p32V_m40C fast_1p32V_m55C}
+}
+lassign [dict get $suffixes $corner] cell_suffix sram_suffix
+read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib
+foreach master $sram_masters {
+    read_liberty $sram_dir/lib/${master}_$sram_suffix.lib
+}
+read_db $build_dir/final.odb
+set_parasitic_model
+# Functional mode, with the test pins held low
+set ::clock_tree_built 1
+read_sdc $project_root/constraints/otfs_demod_func.sdc
+
+# Parasitics
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views_dir/otfs_demod_$corner.spef
+read_spef $views_dir/otfs_demod_$corner.spef
+
+# Timing model
+# The boundary driver of the SDC would be counted into every arc of the
+# model, clock pins too, so the inputs are taken as ideal here.
+set_drive 0 [all_inputs]
+write_timing_model -library_name otfs_demod_$corner $views_dir/otfs_demod_$corner.lib
+
+# Views that do not depend on the corner
+if {$corner eq "typical"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/otfs_demod.lef
+    write_verilog $views_dir/otfs_demod.v
+    write_sdc $views_dir/otfs_demod.sdc
+}
