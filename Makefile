@@ -49,10 +49,14 @@ synth: $(BUILD)/synth.v
 COMMON_INPUTS = flow/common.tcl constraints/otfs_demod_func.sdc constraints/otfs_demod_shift.sdc
 STAGE_ENV = PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(BUILD) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
 
+# These stages save pictures. Display settings work only with the GUI, which
+# runs off screen.
+PICTURE_STAGES = route final
+
 define stage
 $(eval $(call fingerprint,$(1),$(2) flow/$(1).tcl $(COMMON_INPUTS),threads $(THREADS)))
 $(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
-	$(STAGE_ENV) openroad -exit -no_init -no_splash -threads $(THREADS) flow/$(1).tcl \
+	$(STAGE_ENV) openroad -exit -no_init -no_splash $(if $(filter $(1),$(PICTURE_STAGES)),-gui) -threads $(THREADS) flow/$(1).tcl \
 	    > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 20 $(BUILD)/logs/$(1).log; exit 1; }
 $(1): $(BUILD)/$(1).odb
 endef

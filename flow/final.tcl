@@ -49,21 +49,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew
 report_design_area
 
-# Layout picture
-gui::fit
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-save_image -width 2400 $reports/final_layout.png
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Clock" visible true
-save_image -width 2400 $reports/final_clock.png
-
 # GDS
 # KLayout finds the LEFs relative to the DEF's folder, so the technology
 # file is written there. Without that it streams the signal wires with no
@@ -92,3 +77,24 @@ exec klayout -zz \
     -r $::env(FLOW_HOME)/util/def2stream.py >& $build_dir/logs/final_gds.log
 file rename -force $build_dir/final_partial.gds $build_dir/final.gds
 utl::report "GDS written: [file size $build_dir/final.gds] bytes"
+
+# Layout pictures
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+gui::fit
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -area $die_area -width 2400 $reports/final_layout.png
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Clock" visible true
+gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Instances/StdCells/Clock tree/*" visible true
+gui::set_display_controls "Layers/Metal2" visible true
+gui::set_display_controls "Layers/Metal3" visible true
+gui::set_display_controls "Layers/Metal4" visible true
+gui::set_display_controls "Layers/Metal5" visible true
+save_image -area $die_area -width 2400 $reports/final_clock.png

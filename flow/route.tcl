@@ -75,13 +75,17 @@ set overflow [catch {
     global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 } message]
 
+set die [$block getDieArea]
+set die_area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 gui::fit
-gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/*" visible false
 gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
-save_image -width 2400 $reports/congestion.png
+save_image -area $die_area -width 2400 $reports/congestion.png
 gui::set_display_controls "Heat Maps/Routing Congestion" visible false
 
 if {$overflow} {
@@ -126,7 +130,7 @@ for {set round 0} {$round < 3} {incr round} {
         -output_drc $reports/route_drc.rpt \
         -verbose 1
 }
-check_antennas -report_file $reports/antennas.txt
+check_antennas
 global_connect
 
 save_stage route

@@ -35,3 +35,11 @@ macros.
      - not routed
      - not routed
      - 1,341,397
+   * - :doc:`tree_and_repair`
+     - global route
+     - -0.89
+     - -50.74
+     - 0.03
+     - none
+     - not routed
+     - not recorded

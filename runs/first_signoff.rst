@@ -1,0 +1,74 @@
+===================================
+First sign-off of the base revision
+===================================
+
+This was the first run from synthesis to GDS on the updated lane RTL
+(products registered ahead of their sums, a local copy of the prior flag in
+each lane), at 110 MHz. It ran as ``make final THREADS=8`` followed by
+``signoff run signoff/otfs_demod.toml --out build/signoff``.
+
+Placement and scan
+==================
+
+The updated lanes took the placement miss from -0.81 to -0.36 ns. Scan
+stitching made eight chains, seven of 911 or 912 flops on ``core_clk`` and
+one of 197 on ``ring_clk``. Every synchroniser's second stage follows its
+first in the chain, and no chain ends on a synchroniser stage.
+
+.. code-block:: none
+
+   Core 3697.44 x 926.10 um, utilisation 52.9% with scan flops
+   tns max -10.51
+   wns max -0.36
+   Scan flops: 6380 on core_clk, 197 on ring_clk
+
+Clock tree
+==========
+
+Both trees start at the west pins, and each SRAM clock pin shares a branch
+buffer with the flops that capture its read data. At slow the mean register
+latency is 2.97 ns on ``core_clk`` with 0.78 ns between the earliest and the
+latest register, and 1.89 ns with 0.26 ns on ``ring_clk``. The SRAM
+branches hold their capture flops within 42 ps. Most of the spread is in
+the gated tree of the observation lanes (0.66 ns on its own), whose sinks
+lie in both halves of the band, and in a few leaf buffers that the tree
+builder joined to branch points over a millimetre away (``clock_tree.txt``
+lists the longest nets).
+
+Repair and global route
+=======================
+
+After the tree, setup repair met timing and hold repair added 404 buffers
+without taking setup slack. Global routing had no overflow on any layer. The
+congestion map shows the busiest cells along the north pin halo, where the
+lanes reach the observation and belief banks, and in a streak through the
+middle of the band at the bank switch. Setup at global route read 0.6 ns
+worse than after the tree, as expected from the estimate, and all of the
+remaining misses are in the variable lanes.
+
+.. code-block:: none
+
+   Timing after repair                    wns  0.05           hold -0.05
+   Metal2  247016  132231  53.53%   0 / 0 / 0
+   Metal3  456535  269064  58.94%   0 / 0 / 0
+   Metal4  601000   68730  11.44%   0 / 0 / 0
+   Metal5  773972  234570  30.31%   0 / 0 / 0
+   Timing at global route                 wns -0.95  tns -110.80  hold -0.08
+   Timing after repair at global route    wns -0.54  tns  -43.94  hold  0.03
+
+.. image:: first_signoff_congestion.png
+   :width: 100%
+
+The congestion picture was drawn from a second global route of the saved
+database in a session with the GUI, since the stage ran without one and its
+display settings had no effect (33.93% against 33.90% of the resources).
+
+Detailed route
+==============
+
+The detailed router reached no violations in five passes (20,924, 4,508,
+4,107, 56, 0) and 12 minutes on 8 threads. Three rounds of antenna repair
+followed (34, 3 and 0 nets). The stage then stopped on a faulty option of
+the final antenna report, which lost the routed database, so detailed
+routing ran again from the saved global-route database with the same
+settings.
