@@ -43,3 +43,11 @@ macros.
      - none
      - not routed
      - not recorded
+   * - :doc:`first_signoff`
+     - GDS, sign-off started
+     - -0.12
+     - -0.93
+     - -0.17
+     - none
+     - 0 router markers
+     - 1,442,464
