@@ -114,12 +114,28 @@ seven pins of the frame buffers and one belief bank.
      - not routed
      - 0
 
+Sign-off
+========
+
+The groups that had finished when this record was written passed lock,
+design, size, placement, antenna, bench, crossings, equiv, grid,
+parasitics, corners, coverage, mutants, constrained, sdc and exceptions.
+Sign-off times the slow corner with 12% more RC than the flow's nominal
+extraction, and there setup misses by 0.62 ns.
+
+.. code-block:: none
+
+   FAIL  structure    constant_output (m_axis_llr_tdata[15:13]), unread_input (23 path_list_data bits)
+   FAIL  electrical   SRAM input slew, 17 capacitance pins, fanout 16 on clkbuf_0_u_path_mem_clock_regs
+   FAIL  slack        setup/func/slow -0.62 ns (u_sequencer/buffer_state), 89 endpoints
+                      hold/func/fast -0.09 ns (u_frame_buf0/u_macro/A_DIN[31]), 35 endpoints
+   FAIL  clocks       clock pin slew 273 ps at typical on u_ring_reset/stages[0], 7 pins
+
 Not checked
 ===========
 
-The sign-off run started when the GDS was written and had not finished at
-the time of this record, so DRC, LVS, IR drop and the sign-off timing are
-open. The extraction used one typical rule set for both corners. The SRAM
+Routing, IR drop, power, DRC and LVS of the sign-off run had not finished
+at the time of this record. The extraction used one typical rule set for both corners. The SRAM
 branch of ``u_path_mem`` breaks the fanout limit on a clock net, and the
 gated trees leave 0.78 ns of skew, which the port-timing check of sign-off
 is likely to fail.

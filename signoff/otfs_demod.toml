@@ -183,3 +183,19 @@ sources.VSS = [
     ["TopMetal1", 3507.68, 90.0], ["TopMetal1", 3507.68, 210.0], ["TopMetal1", 3507.68, 330.0], ["TopMetal1", 3507.68, 450.0], ["TopMetal1", 3507.68, 570.0], ["TopMetal1", 3507.68, 690.0], ["TopMetal1", 3507.68, 810.0],
     ["TopMetal1", 3583.28, 90.0], ["TopMetal1", 3583.28, 210.0], ["TopMetal1", 3583.28, 330.0], ["TopMetal1", 3583.28, 450.0], ["TopMetal1", 3583.28, 570.0], ["TopMetal1", 3583.28, 690.0], ["TopMetal1", 3583.28, 810.0],
 ]
+
+# Reserved and ignored bits of the interface
+[[allow]]
+what = "constant_output"
+names = ["m_axis_llr_tdata[13]", "m_axis_llr_tdata[14]", "m_axis_llr_tdata[15]"]
+reason = "bits 15 to 13 of an LLR beat are reserved and always 0 (interface, LLR stream)"
+
+[[allow]]
+what = "unread_input"
+names = ["path_list_data[28]", "path_list_data[29]", "path_list_data[30]", "path_list_data[31]",
+         "path_list_data[44]", "path_list_data[45]", "path_list_data[46]", "path_list_data[47]",
+         "path_list_data[48]", "path_list_data[49]", "path_list_data[50]", "path_list_data[51]",
+         "path_list_data[52]", "path_list_data[53]", "path_list_data[54]", "path_list_data[55]",
+         "path_list_data[56]", "path_list_data[57]", "path_list_data[58]", "path_list_data[59]",
+         "path_list_data[60]", "path_list_data[61]", "path_list_data[62]"]
+reason = "path-list bits that no word format uses are ignored (interface, Path lists)"
