@@ -131,6 +131,20 @@ extraction, and there setup misses by 0.62 ns.
                       hold/func/fast -0.09 ns (u_frame_buf0/u_macro/A_DIN[31]), 35 endpoints
    FAIL  clocks       clock pin slew 273 ps at typical on u_ring_reset/stages[0], 7 pins
 
+Scan shift
+==========
+
+``make scan-shift`` on the netlist written from ``final.odb`` shifted a
+random pattern through all eight chains at 40 ns with ``scan_mode`` and
+``scan_en`` high, and every chain passed, which covers the reset-copy
+finding DR-8 on the routed netlist.
+
+.. code-block:: none
+
+   chain 0 (core_clk, 911 flops): PASS, scan_out 0 wrong of 946, flops 0 wrong of 1276311
+   chain 7 (ring_clk, 197 flops): PASS, scan_out 0 wrong of 1660, flops 0 wrong of 346326
+   scan shift: PASS, 8 chains, 1856 cycles at 40 ns
+
 Not checked
 ===========
 
