@@ -44,10 +44,10 @@ macros.
      - not routed
      - not recorded
    * - :doc:`first_signoff`
-     - GDS, sign-off started
+     - GDS, sign-off open
      - -0.12
      - -0.93
      - -0.17
      - none
-     - 0 router markers
+     - 0 (router and KLayout deck)
      - 1,442,464
