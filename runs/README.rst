@@ -45,9 +45,9 @@ macros.
      - not recorded
    * - :doc:`first_signoff`
      - GDS, sign-off open
-     - -0.12
-     - -0.93
-     - -0.17
+     - -0.12 flow, -0.62 sign-off
+     - -0.93 flow
+     - -0.17 flow, -0.14 sign-off
      - none
      - 0 (router and KLayout deck)
      - 1,442,464
