@@ -79,3 +79,12 @@ proc save_stage {name} {
     write_db $build_dir/$name.odb.partial
     file rename -force $build_dir/$name.odb.partial $build_dir/$name.odb
 }
+
+# Timing summary between steps
+proc report_stage {label} {
+    utl::report "Timing $label"
+    report_tns
+    report_wns
+    report_worst_slack -max
+    report_worst_slack -min
+}

@@ -13,13 +13,6 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc report_stage {label} {
-    utl::report "Timing $label"
-    report_tns
-    report_wns
-    report_worst_slack -max
-    report_worst_slack -min
-}
 report_stage "after the tree"
 
 # Electrical repair

@@ -8,14 +8,6 @@ set reports $build_dir/reports
 file mkdir $reports
 set_propagated_clock [all_clocks]
 
-proc report_stage {label} {
-    utl::report "Timing $label"
-    report_tns
-    report_wns
-    report_worst_slack -max
-    report_worst_slack -min
-}
-
 # SRAM antenna diodes
 # The SRAM abstracts carry no antenna values, so check_antennas passes nets
 # that break the rule in the GDS. Each SRAM input and each gate that an SRAM
