@@ -58,10 +58,42 @@ proc read_constraints {} {
     read_sdc $project_root/constraints/otfs_demod_func.sdc
 }
 
+# Parasitics
+# Sign-off extracts once and takes the capacitance 12% up at the slow corner
+# and 12% down at the fast one, resistance unchanged. The placement and
+# routing estimates follow the same rule, so that repair works on the
+# figures that sign-off will see.
+set capacitance_scale {slow 1.12 fast 0.88}
+
 proc set_parasitic_model {} {
-    global platform_dir signal_layers
-    source $platform_dir/setRC.tcl
+    global platform_dir signal_layers capacitance_scale
+    set file [open $platform_dir/setRC.tcl]
+    set lines [split [read $file] \n]
+    close $file
+    dict for {corner scale} $capacitance_scale {
+        foreach line $lines {
+            if {![regexp {^set_(layer|wire)_rc } $line]} continue
+            if {[regexp {^(.*-capacitance )(\S+)(.*)$} $line -> head value tail]} {
+                set line "$head[expr {$value * $scale}]$tail"
+            }
+            {*}$line -corner $corner
+        }
+    }
     set_routing_layers -signal [join $signal_layers -]
+}
+
+# Extracted parasitics of a routed database, one SPEF a corner, written by
+# extract.tcl in a session of its own, because extraction drops the
+# router's patches from the database that it runs on.
+proc read_extracted {odb_file spef_base} {
+    global project_root capacitance_scale thread_count
+    set ::env(EXTRACT_ODB) $odb_file
+    set ::env(EXTRACT_SPEF) $spef_base
+    exec openroad -exit -no_init -no_splash -threads $thread_count \
+        $project_root/flow/extract.tcl >@ stdout 2>@ stderr
+    foreach corner [dict keys $capacitance_scale] {
+        read_spef -corner $corner ${spef_base}_$corner.spef
+    }
 }
 
 # Open the database of an earlier stage with its timing set-up

@@ -1,7 +1,7 @@
 # Fill, final checks and GDS of otfs_demod
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-open_stage route
+open_stage postroute
 set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
@@ -23,19 +23,14 @@ if {![design_is_routed]} {
 }
 
 # Databases
-# Written before extraction, which drops the router's patches.
+# Written before the extraction session reads them
 write_db $build_dir/final.odb.partial
 file rename -force $build_dir/final.odb.partial $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/final.v
 
 # Extraction
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/final.spef
-}
+read_extracted $build_dir/final.odb $build_dir/final
 
 # Timing
 utl::report "Timing with extracted parasitics"

@@ -23,10 +23,8 @@ set_parasitic_model
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/otfs_demod_func.sdc
 
-# Parasitics
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/otfs_demod_$corner.spef
+# Parasitics of the final stage's extraction
+file copy -force $build_dir/final_$corner.spef $views_dir/otfs_demod_$corner.spef
 read_spef $views_dir/otfs_demod_$corner.spef
 
 # Timing model
