@@ -88,6 +88,95 @@ clock_tree_synthesis \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# Tree clean-up
+# The tree builder left one SRAM branch root with 16 loads against the
+# fanout limit of 8, and hung some sinks 300 um or more from their buffer
+# (the ring reset synchroniser sat 1,200 um from its leaf, at 273 ps of
+# clock slew). A clock net with more than eight loads is split into groups
+# of eight along x, and far loads get a buffer of their own beside them.
+set far_limit [expr {300 * $dbu}]
+set group_gap [expr {150 * $dbu}]
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split_count 0
+
+proc load_x {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+proc add_split_buffer {net loads} {
+    global block split_master split_count
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [load_x $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set buffer [odb::dbInst_create $block $split_master clock_split_$split_count]
+    set branch [odb::dbNet_create $block clock_split_net_$split_count]
+    $branch setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    incr split_count
+}
+
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL"} {
+        lappend clock_nets $net
+    }
+}
+foreach net $clock_nets {
+    lassign [load_x [$net getFirstOutput]] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [load_x $iterm] x y
+            lappend loads [list $x [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+        }
+    }
+    set loads [lsort -integer -index 0 $loads]
+
+    # Groups of eight
+    if {[llength $loads] > 8} {
+        set size [expr {int(ceil([llength $loads] / double((([llength $loads] + 7) / 8))))}]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            add_split_buffer $net [lmap load [lrange $loads $first [expr {$first + $size - 1}]] {lindex $load 2}]
+        }
+        continue
+    }
+
+    # Far registers, grouped where they lie close together along x. Far
+    # buffers are the tree's own branches and stay.
+    set group {}
+    set last_x {}
+    foreach load $loads {
+        lassign $load x distance iterm
+        if {$distance < $far_limit || [[$iterm getMTerm] getName] eq "A"} continue
+        if {[llength $group] && ($x - $last_x > $group_gap || [llength $group] == 8)} {
+            add_split_buffer $net $group
+            set group {}
+        }
+        lappend group $iterm
+        set last_x $x
+    }
+    if {[llength $group]} {
+        add_split_buffer $net $group
+    }
+}
+utl::report "Clock split buffers: $split_count"
+repair_clock_nets
+
 # Legalise
 estimate_parasitics -placement
 detailed_placement
@@ -141,6 +230,7 @@ dict for {clock pins} $latencies {
     }
 }
 
+file mkdir $build_dir/reports
 set report [open $build_dir/reports/clock_tree.txt w]
 puts $report "Clock latency at the register clock pins, placement parasitics, in ns"
 puts $report [format "%-40s %-5s %6s %8s %8s %8s %8s" clock corner sinks minimum mean maximum skew]
