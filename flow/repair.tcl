@@ -27,21 +27,26 @@ report_stage "after setup repair"
 # Rebuffer chains
 # repair_timing can string long chains of rebuffer cells on a side path and
 # fail there. Where a chain is longer than four, it goes, and setup repair
-# runs once more on the plain net.
+# runs once more on the plain net. Instance names carry their module path,
+# so only the last part is matched.
+proc is_rebuffer {inst} {
+    return [regexp {(^|/)rebuffer[0-9]+$} [$inst getName]]
+}
+
 proc rebuffer_chains {} {
     global block
     set chains {}
     foreach inst [$block getInsts] {
-        if {![string match rebuffer* [$inst getName]]} continue
+        if {![is_rebuffer $inst]} continue
         set input [[$inst findITerm A] getNet]
         set driver [$input getFirstOutput]
-        if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} continue
+        if {$driver ne "NULL" && [is_rebuffer [$driver getInst]]} continue
         set chain [list [$inst getName]]
         set output [[$inst findITerm X] getNet]
         while {[llength [$output getITerms]] == 2} {
             set next {}
             foreach iterm [$output getITerms] {
-                if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+                if {[$iterm isInputSignal] && [is_rebuffer [$iterm getInst]]} {
                     set next [$iterm getInst]
                 }
             }
@@ -60,7 +65,14 @@ set chains [rebuffer_chains]
 set names [concat {*}$chains]
 utl::report "Rebuffer chains longer than four cells: [llength $chains], [llength $names] cells"
 if {[llength $names]} {
-    remove_buffers {*}$names
+    # remove_buffers matches names as patterns, which the escaped brackets
+    # of the lane names defeat, and with nothing matched it strips every
+    # buffer, the clock tree too. The instances are looked up one by one.
+    set instances [lmap name $names {sta::find_instance $name}]
+    if {"NULL" in $instances || [llength $instances] != [llength $names]} {
+        utl::error FLW 30 "Rebuffer chain cells not found"
+    }
+    rsz::remove_buffers_cmd $instances
     repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 200
     report_stage "after the rebuffer chains"
 }
