@@ -9,7 +9,7 @@ CONFIG = signoff/otfs_demod.toml
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place stitch cts repair route final \
+.PHONY: all synth floorplan scan pdn place stitch cts repair route postroute final \
         ci bench function early check-floorplan signoff clean FORCE
 
 all: place
@@ -69,7 +69,8 @@ $(eval $(call stage,stitch,$(BUILD)/place.odb))
 $(eval $(call stage,cts,$(BUILD)/stitch.odb))
 $(eval $(call stage,repair,$(BUILD)/cts.odb))
 $(eval $(call stage,route,$(BUILD)/repair.odb))
-$(eval $(call stage,final,$(BUILD)/route.odb))
+$(eval $(call stage,postroute,$(BUILD)/route.odb flow/extract.tcl))
+$(eval $(call stage,final,$(BUILD)/postroute.odb flow/extract.tcl))
 
 # The final stage streams the GDS after it writes final.odb
 $(BUILD)/final.gds: $(BUILD)/final.odb
@@ -106,9 +107,14 @@ ci: function place early check-floorplan
 
 # Sign-off
 # From a clean checkout this builds every stage to the GDS first.
+# The own checks run even when sign-off fails, and make fails if any did.
 signoff: $(BUILD)/final.gds
-	$(SIGNOFF) run $(CONFIG) --out build/signoff
-	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(BUILD)/place.odb
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff || status=1; \
+	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(BUILD)/place.odb || status=1; \
+	scripts/four_state_sim.sh || status=1; \
+	scripts/scan_shift_sim.py --odb $(BUILD)/final.odb --chains $(BUILD)/scan_chains.txt --threads 2 || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -11,7 +11,7 @@ from pathlib import Path
 
 PROJECT_ROOT = Path(__file__).resolve().parent.parent
 BUILD = PROJECT_ROOT / "build" / "flow"
-STAGES = ["final", "route", "repair", "cts", "stitch"]
+STAGES = ["final", "postroute", "route", "repair", "cts", "stitch"]
 CHAIN_COUNT = 8
 SHIFT_PERIOD_NS = 40
 SRAM_MASTERS = [
