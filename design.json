@@ -73,7 +73,8 @@
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
       "+test=sweep_core",
-      "+test=sweep_ring"
+      "+test=sweep_ring",
+      "+test=config_race"
     ]
   },
   "spec": "doc/specification.rst",

@@ -138,6 +138,8 @@ LIBRARY = [
     ("iterations_field_zero", WORKLOAD_B, 12, control_word(0, 10), "iteration field 0 runs 8, damping 10"),
     ("score_saturation", [(0, 0, 1024, 0), (3, 1, 60, -40), (7, -2, -50, 30), (12, 4, 40, 40)], 40,
      DEFAULT_CONTROL, "one strong and three weak paths, score steps and sums saturate"),
+    ("race_one", WORKLOAD_B, 12, control_word(1, 6), "1 iteration, damping 6, written against a core reset"),
+    ("race_two", WORKLOAD_B, 12, control_word(2, 11), "2 iterations, damping 11, written against a core reset"),
 ]
 SEED = 20260
 

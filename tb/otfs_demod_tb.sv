@@ -31,6 +31,8 @@ module otfs_demod_tb;
   localparam int CONFIG_ODD = 12;
   localparam int CONFIG_SHORT = 13;
   localparam int SATURATING = 14;
+  localparam int RACE_ONE = 17;
+  localparam int RACE_TWO = 18;
 
   // clocks
   real core_period_ns = 9.09;
@@ -1284,6 +1286,65 @@ module otfs_demod_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Core resets raced against CONTROL writes, the write a ring cycle and the
+  // reset a core cycle further on each step. The core's request for a fresh
+  // configuration reaches the ring seven or eight ring cycles after the reset
+  // starts. With RACE_LEAD at 2 the nine ring steps move it from three cycles
+  // after the write's last byte to about five before. At step 4 it lands in the
+  // cycle just before, so the old value goes out first and the new one must
+  // follow it.
+  localparam int RACE_LEAD = 2;
+  localparam int RACE_CORE_STEPS = 6;
+
+  task automatic run_config_race();
+    int picks [2] = '{RACE_ONE, RACE_TWO};
+    logic [31:0] controls [2];
+    logic [7:0] number;
+    int which;
+    if (library_frames <= RACE_TWO) fail($sformatf("the case library holds %0d frames, %0d are needed", library_frames, RACE_TWO + 1));
+    foreach (picks[index]) controls[index] = {23'h0, library_configs[picks[index]][8:0]};
+    which = 0;
+    number = 8'hD0;
+    set_control(controls[which]);
+
+    for (int ring_step = 0; ring_step < sweep_steps; ring_step++) begin
+      for (int core_step = 0; core_step < RACE_CORE_STEPS; core_step++) begin
+        string where;
+        where = $sformatf("CONTROL write after %0d ring cycles, core reset after %0d", ring_step, core_step);
+        which = 1 - which;
+        @(posedge ring_clk);
+        fork
+          begin
+            repeat (RACE_LEAD) @(posedge ring_clk);
+            repeat (core_step) @(posedge core_clk);
+            #1;
+            core_reset(RESET_MINIMUM_NS, 1'b1);
+          end
+          begin
+            repeat (ring_step) @(posedge ring_clk);
+            ring_write(ADDRESS_CONTROL, controls[which]);
+          end
+        join
+        control_value = controls[which];
+        push_resync();
+        #(SETTLE_NS);
+        check_status_cleared(where);
+        expect_register(ADDRESS_CONTROL, controls[which], {where, ", CONTROL"});
+
+        // the next frame runs with the value just written
+        push_list(picks[which], number);
+        push_frame(picks[which], number);
+        expect_frame(picks[which], number);
+        wait_frames_out(frames_out + 1, where);
+        #1000;
+        check_status(where);
+        number++;
+      end
+    end
+    finish_traffic("configuration race", 200);
+  endtask
+
+  //--------------------------------------------------------------------------
   initial begin : main
     string name;
     int unsigned seed;
@@ -1302,7 +1363,7 @@ module otfs_demod_tb;
     if (!$value$plusargs("test=%s", name)) name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    sweep_steps = name == "sweep_ring" ? 8 : 24;
+    sweep_steps = name == "sweep_ring" ? 8 : name == "config_race" ? 9 : 24;
     void'($value$plusargs("steps=%d", sweep_steps));
     sequence_random = sequence_random ^ (seed * 32'h9E37_79B9);
     sample_random = sample_random ^ (seed * 32'h85EB_CA6B);
@@ -1320,6 +1381,7 @@ module otfs_demod_tb;
       "reset_random": watchdog_cycles = 400000;
       "sweep_core": watchdog_cycles = 30000 * sweep_steps + 50000;
       "sweep_ring": watchdog_cycles = 30000 * sweep_steps + 50000;
+      "config_race": watchdog_cycles = 16000 * RACE_CORE_STEPS * sweep_steps + 50000;
       default: fail($sformatf("unknown test %s", name));
     endcase
     test_name = name;
@@ -1336,6 +1398,7 @@ module otfs_demod_tb;
       "reset_random": run_reset_random();
       "sweep_core": run_sweep_core();
       "sweep_ring": run_sweep_ring();
+      "config_race": run_config_race();
       default: ;
     endcase
 
