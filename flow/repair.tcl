@@ -73,7 +73,10 @@ if {[llength $names]} {
         utl::error FLW 30 "Rebuffer chain cells not found"
     }
     rsz::remove_buffers_cmd $instances
-    repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 200
+
+    # Without buffering, because a second pass strung the same chain again
+    # (26 cells within 10 um on a lane's normalisation path).
+    repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 200 -skip_buffering
     report_stage "after the rebuffer chains"
 }
 
