@@ -60,9 +60,11 @@ for {set round 1} {$round <= $round_limit} {incr round} {
     set places_before [cell_places]
 
     # Repair
+    # A rerouted net came out up to 0.2 ns slower than the repair had
+    # estimated it, hence the setup margin.
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 100
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
     report_stage "round $round, repaired"
 
