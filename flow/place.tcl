@@ -33,6 +33,48 @@ set density [expr {min(0.70, max(0.45, $cell_area / $row_area + 0.15))}]
 utl::report [format "Row fill %.1f%%, target density %.2f" [expr {100.0 * $cell_area / $row_area}] $density]
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 
+# SRAM capture cells
+# Every SRAM output goes into a flop beside its pin edge, through at most
+# the two or three gates of the flop's load enable. The placer left the
+# first gate 65 to 225 um from its pin and the flop up to 1,000 um away,
+# which put up to 100 fF on macro outputs rated for 64 fF and took the read
+# path's margin. The cells from each pin to its flop are stacked at the
+# pin's x, a row apart, just clear of the pin halo, before legalisation.
+set capture_gap [expr {34 * $dbu}]
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set capture_count 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    set outward [expr {[$macro getOrient] eq "MX" ? 1 : -1}]
+    set edge [expr {$outward > 0 ? [$box yMax] : [$box yMin] - $row_height}]
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set x [[$iterm getBBox] xCenter]
+        set nets [list [$iterm getNet]]
+        for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+            set y [expr {$edge + $outward * ($capture_gap + $depth * $row_height)}]
+            set next {}
+            foreach net $nets {
+                foreach load [$net getITerms] {
+                    set cell [$load getInst]
+                    if {![$load isInputSignal] || [[$cell getMaster] isBlock]} continue
+                    $cell setLocation $x $y
+                    incr capture_count
+                    if {[$cell findITerm SCD] ne "NULL"} continue
+                    foreach output [$cell getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+            set nets [lsort -unique $next]
+        }
+    }
+}
+utl::report "SRAM capture cells moved: $capture_count"
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design -verbose
