@@ -69,7 +69,7 @@ $(eval $(call stage,stitch,$(BUILD)/place.odb))
 $(eval $(call stage,cts,$(BUILD)/stitch.odb))
 $(eval $(call stage,repair,$(BUILD)/cts.odb))
 $(eval $(call stage,route,$(BUILD)/repair.odb))
-$(eval $(call stage,postroute,$(BUILD)/route.odb flow/extract.tcl))
+$(eval $(call stage,postroute,$(BUILD)/route.odb flow/postroute_round.tcl flow/extract.tcl))
 $(eval $(call stage,final,$(BUILD)/postroute.odb flow/extract.tcl))
 
 # The final stage streams the GDS after it writes final.odb

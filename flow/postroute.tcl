@@ -1,143 +1,31 @@
 # Timing and electrical repair of the routed otfs_demod on extracted parasitics
 source [file join [file dirname [info script]] common.tcl]
-set ::clock_tree_built 1
-open_stage route
-set block [ord::get_db_block]
-set reports $build_dir/reports
-file mkdir $reports
-set_propagated_clock [all_clocks]
 
 # Rounds
 # Repair before routing works on estimates, and the routed nets come out
 # longer. Each round extracts the routed database as sign-off does, repairs
 # on those parasitics, and reroutes the changed nets. The rerouted nets then
 # differ from their estimates again, so the next round starts from a new
-# extraction. The rounds end when nothing is left to repair.
-proc net_pins {} {
-    global block
-    set pins {}
-    foreach net [$block getNets] {
-        set names {}
-        foreach iterm [$net getITerms] {
-            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        }
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
-
-proc cell_places {} {
-    global block
-    set places {}
-    foreach inst [$block getInsts] {
-        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $places
-}
-
-proc violations {} {
-    return [list \
-        setup [sta::endpoint_violation_count max] \
-        hold [sta::endpoint_violation_count min] \
-        slew [sta::max_slew_violation_count] \
-        capacitance [sta::max_capacitance_violation_count]]
-}
-
+# extraction, and the rounds end when nothing is left to repair. Each round
+# is a session of its own, because the resizer's global routes no longer
+# match the nets after a detailed route in the same session (RSZ-0074).
 set round_limit 3
+set input route
 for {set round 1} {$round <= $round_limit} {incr round} {
-    write_db $build_dir/postroute_round.odb
-    read_extracted $build_dir/postroute_round.odb $build_dir/postroute_round
-    report_stage "round $round, extracted"
-    set counts [violations]
-    utl::report "Round $round violations: $counts"
-    if {[tcl::mathop::+ {*}[dict values $counts]] == 0} break
-    if {$round == $round_limit} {
-        utl::warn FLW 60 "Violations left after $round_limit rounds"
-        break
-    }
-
-    set pins_before [net_pins]
-    set places_before [cell_places]
-
-    # Repair
-    # A rerouted net came out up to 0.2 ns slower than the repair had
-    # estimated it, hence the setup margin.
-    global_route -start_incremental
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 100
-    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
-    report_stage "round $round, repaired"
-
-    # Legalise
-    # Cells that kept their master and place are locked, so that only new
-    # and resized cells move.
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places_before $name]} continue
-        if {[lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    # Wires of changed nets
-    # A net is rerouted when its pins changed or one of its cells moved or
-    # changed master.
-    set moved {}
-    dict for {name place} [cell_places] {
-        if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-            dict set moved $name 1
-        }
-    }
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        set changed [expr {![dict exists $pins_before $name]}]
-        set names {}
-        foreach iterm [$net getITerms] {
-            set inst_name [[$iterm getInst] getName]
-            lappend names $inst_name/[[$iterm getMTerm] getName]
-            if {[dict exists $moved $inst_name]} {
-                set changed 1
-            }
-        }
-        if {!$changed && [lsort $names] ne [dict get $pins_before $name]} {
-            set changed 1
-        }
-        if {$changed && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-    utl::report "Round $round: $rerouted nets to reroute, [dict size $moved] cells new or moved"
-    global_connect
-    global_route -end_incremental -congestion_report_file $reports/congestion_postroute.rpt
-
-    # Detailed route of the changed nets
-    detailed_route \
-        -output_drc $reports/postroute_drc.rpt \
-        -verbose 1
-
-    # Antennas
-    for {set antenna_round 0} {$antenna_round < 3} {incr antenna_round} {
-        if {![check_antennas]} break
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-        detailed_route \
-            -output_drc $reports/postroute_drc.rpt \
-            -verbose 1
-    }
+    set ::env(ROUND) $round
+    set ::env(ROUND_INPUT) $input
+    set ::env(ROUND_LIMIT) $round_limit
+    exec openroad -exit -no_init -no_splash -threads $thread_count \
+        $project_root/flow/postroute_round.tcl >@ stdout 2>@ stderr
+    set file [open $build_dir/postroute_round$round.status]
+    lassign [read $file] result counts
+    close $file
+    if {$result eq "done"} break
+    set input postroute_round$round
 }
-file delete $build_dir/postroute_round.odb
-check_antennas
-global_connect
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-utl::report "Instances: [llength [$block getInsts]]"
 
-save_stage postroute
+if {[tcl::mathop::+ {*}[dict values $counts]] > 0} {
+    utl::warn FLW 60 "Violations left after $round rounds: $counts"
+}
+file copy -force $build_dir/$input.odb $build_dir/postroute.odb.partial
+file rename -force $build_dir/postroute.odb.partial $build_dir/postroute.odb
