@@ -110,7 +110,7 @@ ci: function place early check-floorplan
 # The own checks run even when sign-off fails, and make fails if any did.
 signoff: $(BUILD)/final.gds
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D flow=$(BUILD) --out build/signoff || status=1; \
 	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(BUILD)/place.odb || status=1; \
 	scripts/four_state_sim.sh || status=1; \
 	scripts/scan_shift_sim.py --odb $(BUILD)/final.odb --chains $(BUILD)/scan_chains.txt --threads 2 || status=1; \
