@@ -230,34 +230,70 @@ module var_lane (
     end
 
     // stage 7: shift, saturate and accumulate the point scores
-    function automatic logic signed [15:0] saturate16(input logic signed [35:0] value);
-        if (value > 36'sd32767) begin
-            return 16'sh7fff;
-        end
-        if (value < -36'sd32768) begin
-            return 16'sh8000;
+    // The shift by E + 1 is split into a fixed shift by one and a shift by E.
+    // Whether the step fits 16 bits is read from the product's top bits beside
+    // the shifter, and the sums with both clipped steps need only the old score,
+    // so only the in-range sum waits for the shifter.
+    function automatic logic step_fits(input logic signed [35:0] product, input logic [4:0] exponent);
+        logic [35:0] top_mask;
+        logic [35:0] top_bits;
+        top_mask = {36{1'b1}} << (6'(exponent) + 6'd16);
+        top_bits = product & top_mask;
+        return (top_bits == top_mask) || (top_bits == 36'd0);
+    endfunction
+
+    function automatic logic signed [15:0] saturate16(input logic signed [16:0] value);
+        if (value[16] != value[15]) begin
+            return value[16] ? 16'sh8000 : 16'sh7fff;
         end
         return value[15:0];
     endfunction
 
-    logic [5:0]         shift_7;
-    logic signed [15:0] step_1;
-    logic signed [15:0] step_2;
+    logic signed [15:0] shifted_1;
+    logic signed [15:0] shifted_2;
+    logic               fits_1;
+    logic               fits_2;
     logic signed [15:0] base_1;
     logic signed [15:0] base_2;
+    logic signed [15:0] raised_1;
+    logic signed [15:0] raised_2;
+    logic signed [15:0] lowered_1;
+    logic signed [15:0] lowered_2;
+    logic signed [15:0] total_1;
+    logic signed [15:0] total_2;
     logic signed [15:0] score_1;
     logic signed [15:0] score_2;
 
-    assign shift_7 = {1'b0, exponent_7} + 6'd1;
-    assign step_1 = saturate16(product_1 >>> shift_7);
-    assign step_2 = saturate16(product_2 >>> shift_7);
+    assign shifted_1 = 16'((product_1 >>> 1) >>> exponent_7);
+    assign shifted_2 = 16'((product_2 >>> 1) >>> exponent_7);
+    assign fits_1 = step_fits(product_1, exponent_7);
+    assign fits_2 = step_fits(product_2, exponent_7);
+
     assign base_1 = first_pipe[7] ? 16'sd0 : score_1;
     assign base_2 = first_pipe[7] ? 16'sd0 : score_2;
+    assign raised_1 = saturate16(17'(base_1) + 17'sd32767);
+    assign raised_2 = saturate16(17'(base_2) + 17'sd32767);
+    assign lowered_1 = saturate16(17'(base_1) - 17'sd32768);
+    assign lowered_2 = saturate16(17'(base_2) - 17'sd32768);
+    assign total_1 = saturate16(17'(base_1) + 17'(shifted_1));
+    assign total_2 = saturate16(17'(base_2) + 17'(shifted_2));
 
     always_ff @(posedge clk) begin
         if (valid_pipe[7]) begin
-            score_1 <= saturate16(36'(base_1) + 36'(step_1));
-            score_2 <= saturate16(36'(base_2) + 36'(step_2));
+            if (fits_1) begin
+                score_1 <= total_1;
+            end else if (product_1[35]) begin
+                score_1 <= lowered_1;
+            end else begin
+                score_1 <= raised_1;
+            end
+            if (fits_2) begin
+                score_2 <= total_2;
+            end else if (product_2[35]) begin
+                score_2 <= lowered_2;
+            end else begin
+                score_2 <= raised_2;
+            end
         end
     end
 
