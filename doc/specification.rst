@@ -431,6 +431,36 @@ flop's setup, the uncertainty and skew between the macro's clock pin and its
 capture flops. The flops are placed at the pin edge, and the skew between
 them is held under 0.2 ns.
 
+After the tree is built, no clock net drives more than eight loads, which is
+the library's fanout limit, and no register hangs more than 300 um from the
+buffer that clocks it. Nets with more loads are split into groups of eight
+along the strip, and far registers get a buffer of their own beside them.
+The ring reset synchroniser is the case that needs it. It sits in the middle
+of the strip, between its pin at the west end and the ring node at the east
+end, and the tree builder clocked it from a leaf 1,200 um away.
+
+The targets for the trees, at the slow corner with placement parasitics,
+are as follows. The clock-tree stage reports each of them for every clock
+and for every branch below a clock gate or an SRAM branch buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - Insertion delay, ``core_clk`` and ``ring_clk``
+     - at most 4.0 ns
+   * - Skew between an SRAM clock pin and its capture flops
+     - at most 0.2 ns
+   * - Skew across ``ring_clk``
+     - at most 1.5 ns (3% of its period, the port skew limit)
+
+The skew across the whole core tree is not a target of its own. The tree
+builder balances the gated branches against the free ones only coarsely
+(0.8 to 1.0 ns of spread at the slow corner), and timing repair after the
+tree and after routing absorbs what is left, because it sees the real
+latencies.
+
 Power
 =====
 
@@ -441,3 +471,72 @@ supply pins and join the TopMetal1 straps. The feed points are those of the
 integration notes, one for each net every 120 um along each strap.
 
 The whole 3% static drop belongs to this one level.
+
+Implementation flow
+===================
+
+ORFS runs synthesis only. The physical stages are our own OpenROAD scripts
+in ``flow/``, each reading the database of the stage before it and writing
+its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - ``floorplan``
+     - core from the cell area, macros and pins placed by query, keep-outs
+   * - ``scan``
+     - scan flop replacement (before the grid, which makes it crash)
+   * - ``pdn``
+     - Metal1 followpins, TopMetal1 straps, Metal5 straps over the macros
+   * - ``place``
+     - tie cells, port buffers, global placement, SRAM capture cells beside
+       their pins, detailed placement
+   * - ``stitch``
+     - eight chains stitched by location, seven core and one ring
+   * - ``cts``
+     - SRAM branches, both trees, fanout and distance clean-up
+   * - ``repair``
+     - electrical, setup and hold repair with the SDC read after the tree
+   * - ``route``
+     - SRAM antenna diodes, global route, repair, detailed route, antennas
+   * - ``postroute``
+     - repair on extracted parasitics, then rerouting of the changed nets
+   * - ``final``
+     - fill, checks, extraction, GDS and layout pictures
+
+Sign-off extracts once with the kit's OpenRCX rules and takes the
+capacitance 12% up at the slow corner and 12% down at the fast one. The
+flow's placement and routing estimates, and its own extraction, follow the
+same rule, with sign-off's cut resistances. Before this was done the flow
+reported -0.12 ns of setup where sign-off found -0.62 ns on the same layout.
+
+The repairs before routing work on estimates, and the routed nets come out
+longer, so the ``postroute`` stage repairs in rounds on extracted parasitics.
+Each round extracts the routed database in a session of its own (extraction
+drops the router's patches from the database it runs on), repairs slew,
+capacitance, setup and hold on those parasitics, and reroutes only the nets
+whose pins or cells changed. Unchanged cells are locked while the new ones
+are legalised. A rerouted net can come out up to 0.2 ns slower than the
+repair estimated, so the next round starts from a new extraction, and the
+rounds stop when nothing is left to repair, after three at most.
+
+The placer puts the cells between an SRAM output and its capture flop where
+their other connections pull them, up to 1,000 um from the pin. The
+``place`` stage therefore stacks them at the pin's x, a row apart, just
+clear of the 30 um pin halo, so each macro output drives about 35 um of
+wire.
+
+RTL freeze
+==========
+
+The first full passes to GDS called for one RTL change. In the second base
+every setup miss was in the variable lane's stage 7 (-0.23 ns at 9.09 ns on
+18 endpoints, sign-off and flow alike), and the flow's timing of the first
+base read about -0.56 ns there at 8.70 ns, which an ECO that only resizes
+and buffers cannot recover. Commit b808c17 rewrites stage 7 with the same
+cycle count and the same results. The RTL is frozen at that commit once its
+layout is signed off. After that an RTL change needs a reason from a
+report, a review or a failing test, and a change for the 115 MHz revision
+is a patch in ``eco/``, so that ``make`` still rebuilds the frozen base.

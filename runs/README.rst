@@ -51,3 +51,27 @@ macros.
      - none
      - 0 (router and KLayout deck)
      - 1,442,464
+   * - :doc:`signoff_correlation` (post-route trial on the first base)
+     - routed, one post-route round
+     - -0.17 (flow, sign-off's capacitance)
+     - not recorded
+     - +0.02
+     - none
+     - 0 (router)
+     - not recorded
+   * - :doc:`second_base`
+     - GDS, sign-off open
+     - -0.23 flow and sign-off
+     - -3.24
+     - +0.05 flow, met in sign-off
+     - none
+     - 0 (router and KLayout deck)
+     - 1,461,354
+   * - :doc:`third_base`
+     - GDS, timing checks only
+     - +0.13 flow
+     - 0.00
+     - +0.05 flow
+     - none
+     - 0 (router); deck not run
+     - 1,473,558
