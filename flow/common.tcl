@@ -120,3 +120,40 @@ proc report_stage {label} {
     report_worst_slack -max
     report_worst_slack -min
 }
+
+# SRAM capture cone
+# The input pins from one SRAM output to the flops that capture it, each
+# with its depth: the flop's load enable puts at most three gates between.
+proc capture_cone {pin} {
+    set cone {}
+    set nets [list [$pin getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach sink [$net getITerms] {
+                set inst [$sink getInst]
+                if {![$sink isInputSignal] || [[$inst getMaster] isBlock]} continue
+                lappend cone [list $depth $sink]
+                if {[$inst findITerm SCD] ne "NULL"} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets [lsort -unique $next]
+    }
+    return $cone
+}
+
+# Antenna rounds after a detailed route
+# Each round reruns the router's first passes, so there are at most three.
+proc repair_routed_antennas {drc_report} {
+    for {set round 0} {$round < 3} {incr round} {
+        if {![check_antennas]} break
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        detailed_route -output_drc $drc_report -verbose 1
+    }
+    check_antennas
+}

@@ -12,32 +12,15 @@ set core_clock_net [[$block findBTerm core_clk] getNet]
 # through at most three gates (the wrapper's hold mux).
 proc capture_flops {macro} {
     set flops {}
-    set nets {}
     foreach iterm [$macro getITerms] {
-        if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
-        }
-    }
-    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-        set next {}
-        foreach net $nets {
-            foreach sink [$net getITerms] {
-                set inst [$sink getInst]
-                if {[$sink isOutputSignal] || [[$inst getMaster] isBlock]} continue
-                if {[$inst findITerm SCD] ne "NULL"} {
-                    if {[[$sink getMTerm] getName] eq "D"} {
-                        lappend flops $inst
-                    }
-                    continue
-                }
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend next [$output getNet]
-                    }
-                }
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach entry [capture_cone $iterm] {
+            set sink [lindex $entry 1]
+            set inst [$sink getInst]
+            if {[$inst findITerm SCD] ne "NULL" && [[$sink getMTerm] getName] eq "D"} {
+                lappend flops $inst
             }
         }
-        set nets [lsort -unique $next]
     }
     return [lsort -unique $flops]
 }

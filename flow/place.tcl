@@ -51,25 +51,10 @@ foreach macro [$block getInsts] {
     foreach iterm [$macro getITerms] {
         if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
         set x [[$iterm getBBox] xCenter]
-        set nets [list [$iterm getNet]]
-        for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-            set y [expr {$edge + $outward * ($capture_gap + $depth * $row_height)}]
-            set next {}
-            foreach net $nets {
-                foreach load [$net getITerms] {
-                    set cell [$load getInst]
-                    if {![$load isInputSignal] || [[$cell getMaster] isBlock]} continue
-                    $cell setLocation $x $y
-                    incr capture_count
-                    if {[$cell findITerm SCD] ne "NULL"} continue
-                    foreach output [$cell getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend next [$output getNet]
-                        }
-                    }
-                }
-            }
-            set nets [lsort -unique $next]
+        foreach entry [capture_cone $iterm] {
+            lassign $entry depth sink
+            [$sink getInst] setLocation $x [expr {$edge + $outward * ($capture_gap + $depth * $row_height)}]
+            incr capture_count
         }
     }
 }

@@ -7,8 +7,8 @@ source [file join [file dirname [info script]] common.tcl]
 # on those parasitics, and reroutes the changed nets. The rerouted nets then
 # differ from their estimates again, so the next round starts from a new
 # extraction, and the rounds end when nothing is left to repair. Each round
-# is a session of its own, because the resizer's global routes no longer
-# match the nets after a detailed route in the same session (RSZ-0074).
+# is a session of its own that starts from the database it extracts, so no
+# incremental routing state is carried from one round into the next.
 set round_limit 3
 set input route
 for {set round 1} {$round <= $round_limit} {incr round} {

@@ -129,14 +129,7 @@ detailed_route \
     -verbose 1
 
 # Antennas
-for {set antenna_round 0} {$antenna_round < 3} {incr antenna_round} {
-    if {![check_antennas]} break
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_route \
-        -output_drc $reports/postroute_drc.rpt \
-        -verbose 1
-}
-check_antennas
+repair_routed_antennas $reports/postroute_drc.rpt
 global_connect
 write_db $build_dir/postroute_round$round.odb
 puts $status [list repaired $counts]

@@ -114,15 +114,7 @@ detailed_route \
     -verbose 1
 
 # Antennas after detailed routing
-# Each round reruns the router's first passes, so there are at most three.
-for {set round 0} {$round < 3} {incr round} {
-    if {![check_antennas]} break
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_route \
-        -output_drc $reports/route_drc.rpt \
-        -verbose 1
-}
-check_antennas
+repair_routed_antennas $reports/route_drc.rpt
 global_connect
 
 save_stage route
