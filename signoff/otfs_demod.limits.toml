@@ -3,8 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 31,000 instances; this ceiling is twice that
-cells = 62000
+# planned size, corrected at the first synthesis to about 70,000 cells with
+# two edge lanes; this ceiling is twice that
+cells = 140000
 
 [limits]
 ir_drop_pct = 3
@@ -69,3 +70,9 @@ output_pct = [0.0, 50.0]
 [[goal]]
 figure = "bench_frame_cycles"
 max = 17500
+
+# outline at RTL freeze: the 4:1 strip sized for 53% starting utilisation
+# (a 3.53 mm2 die), with 2% for a remapped netlist
+[[goal]]
+figure = "die_area_um2"
+max = 3600000

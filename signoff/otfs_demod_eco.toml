@@ -44,3 +44,9 @@ uncertainty_ns = [0.05, 0.273]
 figure = "eco_changed_pct"
 value = "100.0 * (cells_added + cells_moved) / placed_cells"
 max = 3.0
+
+# The included limits bind core_clk to the base's 9.09 ns first, so the
+# revision's own period is held by a goal as well
+[[goal]]
+figure = "period_ns"
+max = 8.70
