@@ -51,15 +51,20 @@ synth: $(BUILD)/synth.v
 # inputs changed. Later stages join by adding a line here.
 COMMON_INPUTS = flow/common.tcl constraints/otfs_demod_func.sdc constraints/otfs_demod_shift.sdc
 STAGE_ENV = PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(BUILD) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
+# The base is signed off at 9.09 ns, but placed, clocked and repaired for the
+# 115 MHz revision's 8.70 ns, so that the raise is an ECO and not a rebuild.
+# The final stage, the views and sign-off keep each revision's own period.
+FLOW_PERIOD ?= 8.70
+FLOW_ENV = $(STAGE_ENV) CORE_PERIOD=$(FLOW_PERIOD)
 
 # These stages save pictures. Display settings work only with the GUI, which
 # runs off screen.
 PICTURE_STAGES = route final
 
 define stage
-$(eval $(call fingerprint,$(1),$(2) flow/$(1).tcl $(COMMON_INPUTS),threads $(THREADS)))
+$(eval $(call fingerprint,$(1),$(2) flow/$(1).tcl $(COMMON_INPUTS),threads $(THREADS) period $(FLOW_PERIOD)))
 $(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
-	$(STAGE_ENV) openroad -exit -no_init -no_splash $(if $(filter $(1),$(PICTURE_STAGES)),-gui) -threads $(THREADS) flow/$(1).tcl \
+	$(if $(filter $(1),final),$(STAGE_ENV),$(FLOW_ENV)) openroad -exit -no_init -no_splash $(if $(filter $(1),$(PICTURE_STAGES)),-gui) -threads $(THREADS) flow/$(1).tcl \
 	    > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 20 $(BUILD)/logs/$(1).log; exit 1; }
 $(1): $(BUILD)/$(1).odb
 endef
@@ -102,18 +107,27 @@ $(ECO)/final.gds: $(ECO)/final.odb
 eco: $(ECO)/final.gds
 
 # Hand-off views
-# One OpenROAD session a corner, since a session with several corners loaded
-# writes the slow clock-to-output into the fast model.
-VIEWS = $(BUILD)/views
+# Each revision gets its own folder at its own period. One OpenROAD session
+# a corner, since a session with several corners loaded writes the slow
+# clock-to-output into the fast model.
 VIEW_CORNERS = slow typical fast
 
-views: $(BUILD)/final.gds flow/views.tcl
-	mkdir -p $(VIEWS)
+define views
+$(1)/views/otfs_demod.gds: $(1)/final.gds flow/views.tcl $(COMMON_INPUTS)
+	mkdir -p $(1)/views $(1)/logs
 	for corner in $(VIEW_CORNERS); do \
-	    $(STAGE_ENV) CORNER=$$corner openroad -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl \
-	        > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	    $(STAGE_ENV) $(2) BUILD_DIR=$(1) CORNER=$$$$corner openroad -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl \
+	        > $(1)/logs/views_$$$$corner.log 2>&1 || { tail -n 20 $(1)/logs/views_$$$$corner.log; exit 1; }; \
 	done
-	cp $(BUILD)/final.gds $(VIEWS)/otfs_demod.gds
+	$(STAGE_ENV) $(2) BUILD_DIR=$(1) CORNER=typical MODE=shift openroad -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl \
+	    > $(1)/logs/views_shift.log 2>&1 || { tail -n 20 $(1)/logs/views_shift.log; exit 1; }
+	cp $(1)/final.gds $$@
+endef
+
+$(eval $(call views,$(BUILD),))
+$(eval $(call views,$(ECO),CORE_PERIOD=8.70))
+
+views: $(BUILD)/views/otfs_demod.gds $(ECO)/views/otfs_demod.gds
 
 # Checks
 bench:
@@ -128,17 +142,31 @@ early: $(BUILD)/place.odb
 check-floorplan: $(BUILD)/place.odb
 	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(BUILD)/place.odb
 
-ci: function place early check-floorplan
+ci: function property-check place early check-floorplan
 
 # Sign-off
-# From a clean checkout this builds every stage to the GDS first.
-# The own checks run even when sign-off fails, and make fails if any did.
-signoff: $(BUILD)/final.gds $(ECO)/final.gds
+# From a clean checkout this builds every stage to the GDS first. The two
+# revisions are judged side by side once their GDS exist, and each run's exit
+# code is kept, so that the own checks run even when sign-off fails.
+SIGNOFF_JOBS ?= 6
+
+build/signoff.status: $(BUILD)/final.gds
+	$(SIGNOFF) run $(CONFIG) -D flow=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff; echo $$? > $@
+
+build/signoff_eco.status: $(ECO)/final.gds
+	$(SIGNOFF) run $(ECO_CONFIG) -D flow=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_eco; echo $$? > $@
+
+signoff:
+	rm -f build/signoff.status build/signoff_eco.status
+	$(MAKE) -j 2 build/signoff.status build/signoff_eco.status views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -D flow=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -D flow=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff_eco || status=1; \
+	for run in signoff signoff_eco; do \
+	    echo "$$run: exit $$(cat build/$$run.status)"; \
+	    [ "$$(cat build/$$run.status)" = 0 ] || status=1; \
+	done; \
 	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(BUILD)/place.odb || status=1; \
 	scripts/four_state_sim.sh || status=1; \
+	scripts/property_check.sh || status=1; \
 	scripts/scan_shift_sim.py --odb $(BUILD)/final.odb --chains $(BUILD)/scan_chains.txt --threads 2 || status=1; \
 	scripts/scan_shift_sim.py --odb $(ECO)/final.odb --chains $(ECO)/scan_chains.txt --threads 2 || status=1; \
 	exit $$status
@@ -147,10 +175,13 @@ clean:
 	rm -rf $(BUILD)
 
 # Own checks
-.PHONY: four-state scan-shift
+.PHONY: four-state scan-shift property-check
 
 four-state:
 	scripts/four_state_sim.sh
 
 scan-shift:
 	scripts/scan_shift_sim.py --threads 2
+
+property-check:
+	scripts/property_check.sh

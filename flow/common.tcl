@@ -18,6 +18,11 @@ set sram_masters {
 # TopMetal2 belongs to the chip.
 set signal_layers {Metal2 Metal5}
 
+# Clock nets are routed on Metal4 and Metal5, whose resistance is a quarter
+# of the lower layers'. Estimated as the platform's average wire, the tree
+# came out with 3.8 ns of insertion delay across the strip.
+set clock_layers {Metal4 Metal5}
+
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Scan equivalents of the mapped flops
@@ -66,7 +71,7 @@ proc read_constraints {} {
 set capacitance_scale {slow 1.12 fast 0.88}
 
 proc set_parasitic_model {} {
-    global platform_dir signal_layers capacitance_scale
+    global platform_dir signal_layers clock_layers capacitance_scale
     set file [open $platform_dir/setRC.tcl]
     set lines [split [read $file] \n]
     close $file
@@ -79,7 +84,10 @@ proc set_parasitic_model {} {
             {*}$line -corner $corner
         }
     }
-    set_routing_layers -signal [join $signal_layers -]
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    dict for {corner scale} $capacitance_scale {
+        set_wire_rc -clock -layers $clock_layers -corner $corner
+    }
 }
 
 # Extracted parasitics of a routed database, one SPEF a corner, written by

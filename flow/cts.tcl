@@ -90,8 +90,9 @@ proc load_x {iterm} {
     return [list $x $y]
 }
 
-proc add_split_buffer {net loads} {
-    global block split_master split_count
+# One clock cell between a net and some of its loads, at their centre
+proc insert_clock_cell {net loads master name} {
+    global block
     set xs {}
     set ys {}
     foreach iterm $loads {
@@ -99,17 +100,23 @@ proc add_split_buffer {net loads} {
         lappend xs $x
         lappend ys $y
     }
-    set buffer [odb::dbInst_create $block $split_master clock_split_$split_count]
-    set branch [odb::dbNet_create $block clock_split_net_$split_count]
+    set cell [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     $branch setSigType CLOCK
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $branch
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $buffer setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $branch
+    $cell setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+proc add_split_buffer {net loads} {
+    global split_master split_count
+    insert_clock_cell $net $loads $split_master clock_split_$split_count
     incr split_count
 }
 
@@ -160,6 +167,73 @@ foreach net $clock_nets {
 utl::report "Clock split buffers: $split_count"
 repair_clock_nets
 
+# Useful skew in the variable lanes
+# The variance product (remaining) is the longest stage of the lanes, and the
+# normalisation stage after it had 1.9 ns to spare at 8.70 ns. Its capture
+# flops are clocked later through a branch buffer and a chain of delay cells
+# on each of their leaf nets, and the symbol variance (variance_negated) that
+# feeds the product a little later too. A delay cell adds about 0.2 ns at the
+# slow corner. Each branch must move its flops' mean arrival by at least the
+# figure given, or the stage stops.
+set skew_plan {remaining {5 1.0} variance_negated {1 0.15}}
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+set skew_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set skew_count 0
+
+proc mean_arrival {flops} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach flop $flops {
+        set pin [[sta::find_instance [string map {\\ {}} [$flop getName]]] find_pin CLK]
+        lappend times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow]
+    }
+    return [expr {1e9 * [tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set skew_groups {}
+foreach lane {0 1} {
+    dict for {register plan} $skew_plan {
+        set groups [dict create]
+        foreach inst [$block getInsts] {
+            set name [string map {\\ {}} [$inst getName]]
+            if {[$inst findITerm SCD] ne "NULL" && [string match "u_detect_engine/g_lane\\\[$lane\\\].u_var_lane/$register\\\[*" $name]} {
+                dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+            }
+        }
+        dict for {net_name flops} $groups {
+            lappend skew_groups [list $lane $register $net_name $flops {*}$plan]
+        }
+    }
+}
+
+estimate_parasitics -placement
+set skew_start {}
+foreach group $skew_groups {
+    lappend skew_start [mean_arrival [lindex $group 3]]
+}
+
+foreach group $skew_groups {
+    lassign $group lane register net_name flops cells minimum
+    set net [$block findNet $net_name]
+    set head [insert_clock_cell $net [lmap flop $flops {$flop findITerm CLK}] $skew_buffer_master useful_skew_$skew_count]
+    incr skew_count
+    for {set cell 0} {$cell < $cells} {incr cell} {
+        set head [insert_clock_cell $net [list [$head findITerm A]] $delay_master useful_skew_$skew_count]
+        incr skew_count
+    }
+}
+
+estimate_parasitics -placement
+foreach group $skew_groups start $skew_start {
+    lassign $group lane register net_name flops cells minimum
+    set shift [expr {[mean_arrival $flops] - $start}]
+    utl::report [format "Useful skew lane %d %s: %d flops on %s, %d delay cells, %.3f ns later" \
+        $lane $register [llength $flops] $net_name $cells $shift]
+    if {$shift < $minimum} {
+        utl::error FLW 22 [format "Useful skew on %s moved its flops by %.3f ns, less than %.2f" $net_name $shift $minimum]
+    }
+}
+
 # Legalise
 estimate_parasitics -placement
 detailed_placement
@@ -179,7 +253,8 @@ proc branch_of {flop} {
             return [$net getName]
         }
         set inst [$driver getInst]
-        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" || [string match *_clock_branch [$inst getName]]} {
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" || [string match *_clock_branch [$inst getName]]
+            || [string match useful_skew_* [$inst getName]]} {
             return [$inst getName]
         }
         set net [[$inst findITerm A] getNet]
@@ -246,6 +321,76 @@ foreach macro [$block getInsts] {
         }
     }
 }
+# Launch and capture on the worst paths
+# A capture clock that arrives before its launch clock takes from the period,
+# so the worst setup paths are listed with both arrivals at the slow corner.
+puts $report "\nWorst core_clk setup paths, slow corner: slack, launch, capture and their difference"
+set capture_lead 0.0
+foreach path_end [find_timing_paths -path_delay max -corner slow -path_group core_clk -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    if {[$start is_top_level_port] || [$end is_top_level_port]} continue
+    if {[get_property [get_property $path_end endpoint_clock] name] ne "core_clk"} continue
+    set launch_pin [get_full_name [$start instance]]/CLK
+    set capture_pin [get_full_name [$end instance]]/CLK
+    if {![dict exists $by_name $launch_pin slow] || ![dict exists $by_name $capture_pin slow]} continue
+    set launch [dict get $by_name $launch_pin slow]
+    set capture [dict get $by_name $capture_pin slow]
+    set capture_lead [expr {max($capture_lead, $launch - $capture)}]
+    puts $report [format "%-64s %7.3f %7.3f %7.3f %7.3f" [get_full_name $end] [get_property $path_end slack] $launch $capture [expr {$capture - $launch}]]
+}
+puts $report [format "Largest lead of capture over launch: %.3f ns" $capture_lead]
+
+# Registers on port paths
+# Sign-off holds each of them within 0.5 ns of its clock's mean arrival
+set port_names {s_axis_sample_* path_list_* m_axis_llr_* ring_in_* ring_out_* scan_in* scan_out*}
+set port_flops {}
+foreach path_end [find_timing_paths -from [get_ports $port_names -filter "direction == input"] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {![$pin is_top_level_port]} {
+        lappend port_flops [get_full_name [$pin instance]]
+    }
+}
+foreach path_end [find_timing_paths -to [get_ports $port_names -filter "direction == output"] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [get_property $path_end startpoint]
+    if {![$pin is_top_level_port]} {
+        lappend port_flops [get_full_name [$pin instance]]
+    }
+}
+set port_flops [lsort -unique $port_flops]
+puts $report "\nRegisters on port paths: largest distance from the clock's mean arrival, ns"
+puts $report [format "%-10s %-8s %6s %8s" clock corner count distance]
+set distances {}
+dict for {clock pins} $latencies {
+    set by_corner {}
+    dict for {pin corners} $pins {
+        if {[get_full_name [$pin instance]] ni $port_flops} continue
+        dict for {corner time} $corners {
+            dict lappend by_corner $corner [expr {$time * 1e9}]
+        }
+    }
+    dict for {corner values} $by_corner {
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set distance [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value - $mean)}}]]
+        puts $report [format "%-10s %-8s %6d %8.3f" $clock $corner [llength $values] $distance]
+    }
+}
+
+# Clock-pin slew
+# The flow loads only the slow and fast corners, so the slow slew stands as
+# an upper bound for sign-off's typical one.
+set slow_scene [sta::find_scene slow]
+set worst_slew 0.0
+set worst_slew_pin ""
+foreach pin [sta::all_registers -clock_pins] {
+    set slew [[lindex [$pin vertices] 0] slew_scenes_string rise [list $slow_scene] max 0 4]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_pin [get_full_name $pin]
+    }
+}
+puts $report [format "\nLargest register clock-pin slew, slow corner: %.1f ps at %s" [expr {$worst_slew * 1000}] $worst_slew_pin]
+
 # Longest clock nets
 set spans {}
 foreach net [$block getNets] {

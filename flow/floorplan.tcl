@@ -101,16 +101,14 @@ proc row_height {row} {
 }
 
 # Core size
-# A 4:1 strip at the planned utilisation, made wider when a macro row with
-# its joints and the narrowest gap would not fit.
-set target_utilisation 0.53
-set aspect 4.0
-set core_area [expr {$placed_area / $target_utilisation}]
-set core_width [expr {sqrt($aspect * $core_area)}]
+# The outline is fixed at RTL freeze: the 4:1 strip that the frozen netlist
+# filled to 53%, a 3,699.36 by 926.10 um core. A later netlist keeps it, so
+# its utilisation is measured here rather than set.
+set core_width 3699.36
+set core_height 926.10
 set row_limit [expr {max([row_length $north_row], [row_length $south_row])}]
 if {$core_width < $row_limit} {
-    utl::warn FLW 3 [format "Core width %.0f um is below the macro rows' %.0f um, widened" $core_width $row_limit]
-    set core_width $row_limit
+    utl::error FLW 3 [format "Core width %.0f um is below the macro rows' %.0f um" $core_width $row_limit]
 }
 
 foreach lib [$db getLibs] {
@@ -120,8 +118,6 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set site_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $site_height) * $site_height}]
 set band_height [expr {$core_height - [row_height $north_row] - [row_height $south_row] - 2 * $pin_halo}]
 if {$band_height < 100.0} {
     utl::error FLW 4 [format "Central band of %.0f um is too narrow for the lanes" $band_height]

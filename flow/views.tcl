@@ -19,8 +19,17 @@ foreach master $sram_masters {
 }
 read_db $build_dir/final.odb
 set_parasitic_model
-# Functional mode, with the test pins held low
 set ::clock_tree_built 1
+
+# Scan shift constraints
+# Written from a session of their own, since one session holds one mode
+if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
+    read_sdc $project_root/constraints/otfs_demod_shift.sdc
+    write_sdc $views_dir/otfs_demod_shift.sdc
+    exit
+}
+
+# Functional mode, with the test pins held low
 read_sdc $project_root/constraints/otfs_demod_func.sdc
 
 # Parasitics of the final stage's extraction
@@ -37,5 +46,5 @@ write_timing_model -library_name otfs_demod_$corner $views_dir/otfs_demod_$corne
 if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/otfs_demod.lef
     write_verilog $views_dir/otfs_demod.v
-    write_sdc $views_dir/otfs_demod.sdc
+    write_sdc $views_dir/otfs_demod_func.sdc
 }
