@@ -13,7 +13,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place stitch cts repair route postroute final \
-        eco ci bench function early check-floorplan signoff clean FORCE
+        eco ci bench function early check-floorplan signoff clean views read-views FORCE
 
 all: place
 
@@ -128,6 +128,21 @@ $(eval $(call views,$(BUILD),))
 $(eval $(call views,$(ECO),CORE_PERIOD=8.70))
 
 views: $(BUILD)/views/otfs_demod.gds $(ECO)/views/otfs_demod.gds
+
+# The views read back: LEF and GDS, and each port's slack on the flat
+# netlist with SPEF against the Liberty model, at the slow and fast corners
+READ_CORNERS = slow fast
+
+define read_views
+	for corner in $(READ_CORNERS); do for part in flat model; do \
+	    $(STAGE_ENV) $(2) BUILD_DIR=$(1) CORNER=$$corner PART=$$part openroad -exit -no_init -no_splash -threads $(THREADS) flow/read_views.tcl \
+	        > $(1)/logs/read_$${part}_$$corner.log 2>&1 || { tail -n 20 $(1)/logs/read_$${part}_$$corner.log; exit 1; }; \
+	done; done
+endef
+
+read-views: views
+	$(call read_views,$(BUILD),)
+	$(call read_views,$(ECO),CORE_PERIOD=8.70)
 
 # Checks
 bench:

@@ -6,7 +6,7 @@ The plan was reviewed before design work by engineers who had no part in it
 and were given only the requirements and the plan. Each finding came with a
 failing case. The fixes below are in the specification, and each finding has
 the test or run that covers it. A second reading of the plan later added
-R-10 to R-12.
+R-10 to R-12, and the closure runs added C-1 to C-5.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +123,45 @@ R-10 to R-12.
        drops an unfinished frame when it sees it.
      - Bench run with a core reset during LLR output, checking the flag on
        the next frame's first beat.
+   * - C-1
+     - The 115 MHz revision on the fourth base: after three ECO attempts
+       30 endpoints in the variance product still miss 8.70 ns by up to
+       0.297 ns. Placement, tree and both repairs had aimed at 9.09 ns.
+     - high
+     - The fifth base is placed, clocked and repaired at 8.70 ns and signed
+       off at 9.09 ns. The ``remaining`` flops take useful skew from the
+       stage after them.
+     - ``runs/fifth_base.rst``, the ECO rounds and the sign-off of
+       ``signoff/otfs_demod_eco.toml``.
+   * - C-2
+     - Estimated as the average layer, the core tree had 3.80 ns of
+       insertion, and the worst capture flop was clocked 0.30 ns before its
+       launch flop, so 5% derate on the unshared tree cost a large share of
+       the period.
+     - high
+     - Clock nets on Metal4 and Metal5, estimated with their resistance.
+       Targets for insertion, launch against capture, port registers and
+       clock-pin slew in the specification.
+     - ``reports/clock_tree.txt`` of the tree stage, recorded in
+       ``runs/fifth_base.rst``.
+   * - C-3
+     - The ECO configuration's 8.70 ns ``core_clk`` entry never binds,
+       because the included limits name the base's 9.09 ns entry first.
+       An ECO at 9.09 ns would pass.
+     - high
+     - A goal holds ``period_ns`` to at most 8.70 ns.
+     - Sign-off of ``signoff/otfs_demod_eco.toml`` (goals).
+   * - C-4
+     - A configuration sender that publishes in the cycle after a publish,
+       or a clock gate with its test enable stuck high, passes every bench
+       run, since no port shows it.
+     - medium
+     - Formal properties of both rules.
+     - ``scripts/property_check.sh``, which fails on both mutants.
+   * - C-5
+     - A new netlist resized the core afresh, so the outline moved between
+       bases.
+     - low
+     - The outline is fixed at the fourth base's core, and the utilisation
+       that a netlist gives is reported.
+     - ``scripts/check_floorplan.py`` and the ``die_area_um2`` goal.

@@ -363,39 +363,59 @@ synchroniser.
 Size and lane count
 ===================
 
-The plan put the block near 31,000 instances with two lanes. The first
-synthesis of the complete RTL (Yosys with ABC on the slow library, flops not
-yet mapped, at commit 835ecf9) counted the cells for both lane counts that
-the memories can feed:
+The plan put the block near 31,000 instances with two lanes. The design is
+about three times that, and the counts below are measured, not estimated.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``EDGE_LANES``
-     - Cells
-     - Frame cycles (8 iterations)
-   * - 1
-     - 43,711
-     - about 33,200
-   * - 2
-     - 70,436
-     - 16,597 (bench, run ``test=workload``)
+   * - Netlist
+     - Count
+     - Source
+   * - First synthesis, flops not yet mapped, commit 835ecf9
+     - 70,436 cells
+     - Yosys with ABC on the slow library
+   * - Frozen netlist, commit b808c17
+     - 104,073 cells, 1,123,302 um2 of logic
+     - ORFS synthesis report (``synth_stat.txt``)
+   * - Fourth base, signed off at 110 MHz
+     - 90,897 logic cells, 115,281 placed cells
+     - sign-off figures ``logic_cells`` and ``placed_cells``
+   * - Fifth base
+     - see ``runs/fifth_base.rst``
+     - sign-off of the fifth base
 
-One lane comes nearer the planned size but misses the 17,500-cycle frame
-budget by almost a factor of two, so ``EDGE_LANES`` stays at 2 and the
-planned size is corrected to about 70,000 logic cells. Most of the size is in
-the variable lanes. Each edge needs the 18 by 13 complex residual product, the
-own-share corrections, the variance product, two reciprocal scalings, four
-normalisation products and the damping, and each of these is a multiplier of
-its own because the lane takes one edge per cycle. The limits' ceiling of
-62,000 cells, which the synthesised netlist may exceed by half, still holds.
+The frozen netlist counts more cells than the first synthesis because the
+flops are mapped and scan replaced, and the ABC buffers stay in until
+placement repair. Most of the size is in the variable lanes. Each edge needs
+the 18 by 13 complex residual product, the own-share corrections, the
+variance product, two reciprocal scalings, four normalisation products and
+the damping, and each of these is a multiplier of its own because the lane
+takes one edge per cycle.
+
+Two lanes are kept for two reasons. The first is the frame budget. One lane
+takes about 33,200 core cycles for a frame of eight iterations against the
+budget of 17,500, and two take 16,597 (bench, run ``test=workload``). The
+second is where the lanes sit. Each lane reads and writes the banks of one
+Doppler half. The half-0 banks lie in the west third of the strip (x from 10
+to 1,217 um) and the half-1 banks in the east third (x from 2,502 to
+3,709 um). A single lane would sit near the middle at x of about 1,860 um
+and reach banks 1,450 um away on average and up to 1,850 um at the far
+ends, twice the distance that each of the two lanes has to its own banks
+now. Neither padding nor cutting the design is an option, so the
+specification's size is corrected to the measured figures. The locked
+ceiling of 140,000 cells holds them.
 
 Floorplan
 =========
 
-The block is a 4:1 strip. Its core is sized in the floorplan script from the
-synthesised cell area plus the scan growth and the 594,244 um2 of the nine
-macros, at 53% utilisation. The two macro rows lie along the long edges with
+The block is a 4:1 strip with a fixed outline. The core is 3,699.36 by
+926.10 um (die 3,719.52 by 948.78 um, 3.53 mm2), the size at which the frozen
+netlist with its scan flops and the 594,244 um2 of the nine macros filled it
+to 53%. A later netlist keeps this outline, and the floorplan script reports
+the utilisation that it gives. The frozen netlist starts at 52.9% and is
+placed at 57.6% (``scripts/check_floorplan.py``).
+The two macro rows lie along the long edges with
 their pin edges facing the central band, the north row in R0 and the south
 row in MX. From west to east the north row holds ``u_obs_bank0``,
 ``u_belief_p0_h0``, a gap for the output stage and the LLR pins,
@@ -406,9 +426,8 @@ transform and the sample and path-list pins, ``u_frame_buf1`` and
 
 The south row is the longer, at 2,451 um of macros. With its three joints of
 at least 5 um and a gap of at least 300 um, the rows need a core of at least
-2,785 um. At the corrected size the 53% core comes out wider than that (3,687
-by 922 um in run ``first_placement``), so the area sets the width and each
-gap is about 1,100 um wide. Every joint keeps 5 um, the sides that face a gap
+2,785 um. The fixed core is wider than that, so each gap is about 1,100 um
+wide. Every joint keeps 5 um, the sides that face a gap
 keep 10 um, and each pin edge keeps a 30 um halo. The macros block Metal1 to
 Metal4, so signals cross a row only in its gap.
 
@@ -439,27 +458,58 @@ The ring reset synchroniser is the case that needs it. It sits in the middle
 of the strip, between its pin at the west end and the ring node at the east
 end, and the tree builder clocked it from a leaf 1,200 um away.
 
+Clock nets are routed on Metal4 and Metal5, and the tree builder and every
+later estimate use those layers' resistance, about a quarter of the lower
+layers'. Estimated as the platform's average wire, the first trees came out
+with 3.80 ns of insertion delay on ``core_clk``, and 5% of derate on the
+part of the tree that a launch and a capture flop do not share then took a
+large share of the period.
+
 The targets for the trees, at the slow corner with placement parasitics,
-are as follows. The clock-tree stage reports each of them for every clock
-and for every branch below a clock gate or an SRAM branch buffer.
+are as follows. The clock-tree stage reports each of them in
+``reports/clock_tree.txt``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-   * - Insertion delay, ``core_clk`` and ``ring_clk``
-     - at most 4.0 ns
+   * - Insertion delay, ``core_clk`` and ``ring_clk``, ordinary branches
+     - at most 2.5 ns
    * - Skew between an SRAM clock pin and its capture flops
      - at most 0.2 ns
+   * - Capture clock ahead of launch clock, 50 worst ``core_clk`` paths
+     - at most 0.1 ns, or 0.2 ns where the capture flop sits on a gated
+       branch
+   * - Port registers, distance from their clock's mean arrival
+     - at most 0.35 ns on ``core_clk`` (sign-off allows 0.5 ns)
+   * - Register clock-pin slew
+     - at most 135 ps at the slow corner (sign-off allows 150 ps at
+       typical)
    * - Skew across ``ring_clk``
      - at most 1.5 ns (3% of its period, the port skew limit)
 
 The skew across the whole core tree is not a target of its own. The tree
-builder balances the gated branches against the free ones only coarsely
-(0.8 to 1.0 ns of spread at the slow corner), and timing repair after the
-tree and after routing absorbs what is left, because it sees the real
-latencies.
+builder balances the gated branches against the free ones only coarsely,
+and timing repair after the tree and after routing absorbs what is left,
+because it sees the real latencies.
+
+Useful skew
+-----------
+
+The variance product (``remaining`` in each variable lane) is the longest
+stage of the block. Placed at 8.70 ns with ideal clocks it misses by 0.83
+ns, and no synthesis option that we tried shortens it (``runs/fifth_base.rst``).
+The normalisation stage that starts from ``remaining`` has about 1.9 ns to
+spare, so its capture flops are clocked later. After the tree is built, the
+``remaining`` flops on each leaf net move to a branch of their own, a
+``sg13g2_buf_4`` behind five ``sg13g2_dlygate4sd1_1`` delay cells, which
+clocks them about 1.1 ns later at the slow corner. The ``variance_negated``
+flops that feed the product get the buffer and one delay cell, about
+0.35 ns. The stage stops if a branch moves its flops by less than 1.0 ns
+and 0.15 ns respectively. The branches are built once, before timing
+repair, so every later repair and hold fix sees them. Hold into the late
+flops is met by the product's own depth.
 
 Power
 =====
@@ -485,7 +535,7 @@ its own:
    * - Stage
      - Work
    * - ``floorplan``
-     - core from the cell area, macros and pins placed by query, keep-outs
+     - fixed outline, macros and pins placed by query, keep-outs
    * - ``scan``
      - scan flop replacement (before the grid, which makes it crash)
    * - ``pdn``
@@ -496,7 +546,8 @@ its own:
    * - ``stitch``
      - eight chains stitched by location, seven core and one ring
    * - ``cts``
-     - SRAM branches, both trees, fanout and distance clean-up
+     - SRAM branches, both trees, fanout and distance clean-up, useful-skew
+       branches
    * - ``repair``
      - electrical, setup and hold repair with the SDC read after the tree
    * - ``route``
@@ -505,6 +556,12 @@ its own:
      - repair on extracted parasitics, then rerouting of the changed nets
    * - ``final``
      - fill, checks, extraction, GDS and layout pictures
+
+The base is signed off at 9.09 ns, but every stage from placement to
+``postroute`` times it at 8.70 ns (``FLOW_PERIOD`` in the Makefile), so
+that placement, the tree and both repairs leave room for the 115 MHz
+revision, which may only be an ECO. The ``final`` stage, the views and
+sign-off use each revision's own period.
 
 Sign-off extracts once with the kit's OpenRCX rules and takes the
 capacitance 12% up at the slow corner and 12% down at the fast one. The
@@ -542,6 +599,19 @@ here an RTL change needs a reason from a report, a review or a failing
 test, and a change for the 115 MHz revision is a patch in ``eco/``, so that
 ``make`` still rebuilds the frozen base.
 
+The raise to 115 MHz was then built into the base (the fifth base, which
+replaces the fourth). Synthesis was tried first. Placed at 8.70 ns with
+ideal clocks, the frozen netlist as mapped for area reads -0.83 ns, and
+each variant that maps for delay reads worse: ABC's delay script -2.64 ns,
+Booth multipliers -1.88 ns, parallel-prefix adders -1.21 to -1.36 ns, both
+delay options together -2.71 ns. The delay-mapped netlists are up to 13%
+larger, and the extra buffering on the lanes' long nets costs more than
+the faster cells gain. The RTL was not cut again either. The edge
+pipeline is already at its limit of 16 cycles from belief read to write,
+so the variance product cannot get a stage of its own, and the time is
+taken from the stage after it by useful skew instead (section "Useful
+skew").
+
 115 MHz revision
 ================
 
@@ -570,4 +640,5 @@ and the base's 0.273 ns setup uncertainty. Its ``[frozen]`` table compares
 the result with the base's ``final.odb`` (ports, logic, clock tree, pins,
 pin order and outline), its equivalence check compares the netlist with
 the base's synthesis netlist, and a goal allows at most 3% of the placed
-cells to be added or moved.
+cells to be added or moved. The included limits bind ``core_clk`` to the
+base's 9.09 ns first, so a second goal holds ``period_ns`` to 8.70 ns.

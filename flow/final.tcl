@@ -93,3 +93,11 @@ gui::set_display_controls "Layers/Metal3" visible true
 gui::set_display_controls "Layers/Metal4" visible true
 gui::set_display_controls "Layers/Metal5" visible true
 save_image -area $die_area -width 2400 $reports/final_clock.png
+
+# Placement view, cells and macros without the routing
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/Metal1" visible true
+save_image -area $die_area -width 1200 $reports/final_placement.png

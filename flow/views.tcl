@@ -45,6 +45,6 @@ write_timing_model -library_name otfs_demod_$corner $views_dir/otfs_demod_$corne
 # Views that do not depend on the corner
 if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/otfs_demod.lef
-    write_verilog $views_dir/otfs_demod.v
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views_dir/otfs_demod.v
     write_sdc $views_dir/otfs_demod_func.sdc
 }

@@ -1,0 +1,195 @@
+=======================================================
+Fifth base, built for 8.70 ns and signed off at 110 MHz
+=======================================================
+
+The fourth base met 9.09 ns, but three ECO attempts on it left the 115 MHz
+revision 0.297 ns short, all in the variable lanes' variance product
+(``remaining``). Its placement had read -0.46 ns at 9.09 ns with ideal
+clocks, its tree clocked the worst capture flop 0.30 ns before its launch
+flop, and both repairs aimed at 9.09 ns. The fifth base keeps the frozen
+RTL (commit b808c17) and the fourth base's outline, and is placed, clocked
+and repaired at 8.70 ns.
+
+Synthesis for the raised clock
+==============================
+
+Each variant was synthesised and placed in a folder of its own with the
+fixed outline and ``CORE_PERIOD=8.70``, and timed with ideal clocks after
+detailed placement. Logic area is the synthesis report's, without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Cells
+     - Logic area (um2)
+     - WNS (ns)
+     - TNS (ns)
+   * - Frozen setting (ABC area script, ``ABC_AREA = 1``)
+     - 104,073
+     - 1,123,302
+     - -0.83
+     - -31.3
+   * - ``ABC_CLOCK_PERIOD_IN_PS`` 8700 or 7500
+     - byte-identical netlist
+     -
+     - -0.83
+     - -31.3
+   * - ``-arith_tree`` (parallel-prefix adder trees)
+     - 103,805
+     - 1,121,878
+     - -1.21
+     - -43.8
+   * - ``alumacc`` then ``arith_tree -final``, default and ``-strategy fa``
+     - 106,121 and 105,683
+     - 1,136,460 and 1,136,921
+     - -1.36 and -1.24
+     - -59.5 and -51.3
+   * - Booth multipliers (92 of 96 products mapped)
+     - 101,864
+     - 1,097,220
+     - -1.88
+     - -123.6
+   * - ABC delay script (``ABC_AREA = 0``)
+     - 117,333
+     - 1,217,283
+     - -2.64
+     - -222.8
+   * - ``-arith_tree`` and the delay script
+     - 115,714
+     - 1,203,252
+     - -2.71
+     - -337.7
+
+The area script ignores the clock period (it has no ``{D}``), so the
+period setting changes nothing. Every delay-oriented mapping came out
+slower once placed. The lanes' products sit on nets that span a good part
+of the central band, and the larger netlists need more buffering there
+than the faster cells save. The variance product alone, a 14 by 18
+multiply and an add, takes 4.57 ns at the slow corner without wires but
+about 8.6 ns placed, most of it in wires, the fanout of ``power`` and the
+carry chain. The frozen setting stays, so the netlist is unchanged.
+
+At placement 97 endpoints missed 8.70 ns. By register: ``remaining``
+-0.83 ns (24 endpoints), ``product_qq_high`` -0.72, ``metric_1`` -0.60,
+``product_ii_high`` -0.47, ``variance_negated`` -0.43 (36), and the other
+product registers down to -0.32 ns.
+
+No RTL change
+=============
+
+The edge pipeline from belief read to write-back is 16 cycles, the limit
+that the architecture sets, so the variance product cannot be given a
+stage of its own. The stage after it had 1.9 ns to spare after the tree
+and repair (run ``x1`` below), so that slack is moved to the product by
+useful skew instead.
+
+Clock trees
+===========
+
+Two trees were built from the same placement (``CORE_PERIOD=8.70``) and
+repaired with the same script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree, slow corner
+     - Insertion min, mean, max (ns)
+     - Skew (ns)
+     - WNS after the tree
+     - WNS, TNS after repair
+   * - ``x0``: as the fourth base, clock wires estimated as the average
+       layer
+     - 2.805, 3.139, 3.788
+     - 0.984
+     - -1.25
+     - -0.66, -12.8
+   * - ``x1``: clock on Metal4 and Metal5, estimated with their resistance
+     - 1.849, 2.089, 2.338
+     - 0.489
+     - -1.06
+     - -0.66, -6.47
+
+With ``x1`` the branch below the variable lanes' gate had 0.221 ns of
+skew (0.33 before) and ``ring_clk`` 1.784 ns of insertion at most. After
+repair the register groups read, from and to: ``remaining`` +1.90 and
+-0.78, ``variance_negated`` -0.72 and -0.08, ``metric_1`` +0.03 and -0.06,
+and every other group 0.0 or better. The fifth base therefore takes the
+``x1`` tree and adds the useful-skew branches of the specification.
+
+The fifth base
+==============
+
+The base ran from an empty build folder at commit 9b7f696 (flow scripts of
+that commit, RTL b808c17) with ``THREADS=8``: ``make stitch``, ``make cts``,
+``make repair`` and ``make route`` one after another, then ``make signoff
+SIGNOFF_FLAGS=--record``, which carried on from the routed database to both
+revisions' GDS, both sign-off runs, the views and the own checks. Every
+stage up to ``postroute`` is timed at 8.70 ns.
+
+Tree
+----
+
+The tree stage built the Metal4 and Metal5 tree of ``x1`` and 25 useful-skew
+branches, 25 buffers and 93 delay cells (``reports/clock_tree.txt``, slow
+corner, placement parasitics):
+
+.. code-block:: none
+
+   Useful skew lane 0 remaining: 7 flops on clknet_leaf_173_u_detect_engine\/var_clk, 5 delay cells, 1.132 ns later
+   Useful skew lane 0 variance_negated: 8 flops on clknet_leaf_164_u_detect_engine\/var_clk, 1 delay cells, 0.360 ns later
+   clock       corner  sinks  minimum   mean  maximum   skew
+   core_clk    slow     6378    1.849  2.102    3.344  1.495
+   ring_clk    slow      197    1.122  1.149    1.784  0.662
+   Largest lead of capture over launch: 0.202 ns
+   Registers on port paths: core_clk slow 129 registers, 0.160 ns from the mean
+   Largest register clock-pin slew, slow corner: 127.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification, "Clock structure")
+     - Limit
+     - Fifth base
+   * - Insertion delay, ordinary branches, ``core_clk`` and ``ring_clk``
+     - 2.5 ns
+     - 2.34 ns and 1.78 ns (3.34 ns on the useful-skew branches)
+   * - SRAM clock pin to capture flops
+     - 0.2 ns
+     - 0.011 ns at most
+   * - Capture ahead of launch, 50 worst paths
+     - 0.1 ns, 0.2 ns onto a gated branch
+     - 0.202 ns, lane 0 ``product_ii`` paths from the free branch onto
+       the variable lanes' gated branch; 0.033 ns elsewhere
+   * - Port registers from the mean, ``core_clk``
+     - 0.35 ns
+     - 0.160 ns
+   * - Register clock-pin slew, slow corner
+     - 135 ps
+     - 127.2 ps
+
+Every delay-cell branch met its minimum: the ``remaining`` branches moved
+their flops by 1.103 to 1.132 ns, the ``variance_negated`` branches by
+0.330 to 0.363 ns.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point, slow corner, 8.70 ns
+     - WNS (ns)
+     - TNS (ns)
+   * - Placement, ideal clocks
+     - -0.83
+     - -31.30
+   * - After the tree, before repair
+     - -0.99 (hold -0.89)
+     - -41.20
+   * - After repair, hold at the fast corner
+     - -0.05 (hold +0.04)
+     - -0.11
+   * - Global route, before and after repair
+     - -0.95, -0.82
+     - -128.52, -72.83
