@@ -178,6 +178,28 @@ foreach name [data_path_buffers] {
 }
 utl::report "ECO round $round: $removed series buffers removed"
 report_stage "ECO round $round, series buffers removed"
+
+# Slew
+# A buffer that drives a net over its slew limit takes the four-times size
+# in its own place. The net and its wires stay, so no global route is needed.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_text [sta::redirect_string_end]
+set resized 0
+foreach line [split $slew_text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set load [sta::find_instance $inst_name]
+    if {$load eq "NULL" || $load eq ""} continue
+    set net [[[sta::sta_to_db_inst $load] findITerm $pin_name] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {![regexp {^sg13g2_buf_[12]$} [[$driver_inst getMaster] getName]]} continue
+    $driver_inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    utl::report "Slew on [$net getName]: [$driver_inst getName] now sg13g2_buf_4"
+    incr resized
+}
+utl::report "ECO round $round: $resized drivers resized for slew"
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1

@@ -107,3 +107,27 @@ macros.
      - not measured
      - 0 (router and KLayout deck)
      - 1,474,055
+   * - :doc:`fifth_base`, synthesis variants at 8.70 ns (frozen setting)
+     - detailed placement
+     - -0.83 (delay mappings -1.21 to -2.71)
+     - -31.3
+     - not timed
+     - not routed
+     - not routed
+     - 1,123,302 logic after synthesis
+   * - :doc:`fifth_base`, tree ``x0`` (as the fourth base) at 8.70 ns
+     - timing repair
+     - -0.66
+     - -12.8
+     - met
+     - not routed
+     - not routed
+     - not recorded
+   * - :doc:`fifth_base`, tree ``x1`` (Metal4 and Metal5) at 8.70 ns
+     - timing repair
+     - -0.66
+     - -6.47
+     - met
+     - not routed
+     - not routed
+     - not recorded
