@@ -173,7 +173,8 @@ build/signoff_eco.status: $(ECO)/final.gds
 
 signoff:
 	rm -f build/signoff.status build/signoff_eco.status
-	$(MAKE) -j 2 build/signoff.status build/signoff_eco.status views
+	$(MAKE) -j 2 build/signoff.status build/signoff_eco.status
+	$(MAKE) views
 	status=0; \
 	for run in signoff signoff_eco; do \
 	    echo "$$run: exit $$(cat build/$$run.status)"; \

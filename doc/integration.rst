@@ -6,38 +6,148 @@ Integration notes
 the radio front end (south) and the LDPC decoder (north). This page gives what
 the chip needs from the block and what the block needs from the chip.
 
+Revisions
+=========
+
+Two revisions are delivered. They share the RTL, netlist function, outline,
+macros, pins, power grid and clock tree, so either can be dropped into the
+same place in the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Core clock
+     - Use
+     - Built by
+   * - Base
+     - 110 MHz (9.09 ns)
+     - the test chip's first tape-out, while the front end runs at 110 MHz
+     - ``make`` from the frozen RTL (the fifth base)
+   * - 115 MHz
+     - 115 MHz (8.70 ns)
+     - once the front end's sample clock moves to 115 MHz
+     - timing ECO rounds on the base's routed database (``make eco``)
+
+The ECO only resizes cells, adds hold buffers and takes out series
+buffers. On the fifth base it took out 35 series buffers, resized 2
+cells, added 2 hold buffers and swapped pins on about 90 cells. Each
+round is to be proved equivalent to the frozen netlist by the ECO
+sign-off, which had not finished for the fifth base's revision when these
+notes were written. The figures of both revisions are in the README and in
+``runs/fifth_base.rst`` and ``runs/eco_rounds.rst``.
+
 Views
 =====
 
-``make views`` writes the hand-off views under ``build/views/``: GDS, LEF,
-Liberty at the slow, typical and fast corners, the final netlist, SPEF at each
-corner and the SDC of each mode. The block uses no TopMetal2, so the chip's
-rails may run over it freely.
+``make views`` writes each revision's views into a folder of its own,
+``build/flow/views/`` for the base and ``build/flow/eco/views/`` for the
+115 MHz revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``otfs_demod.gds``
+     - layout, streamed by KLayout from the final database
+   * - ``otfs_demod.lef``
+     - abstract, with obstructions on Metal1 to Metal5 and TopMetal1
+   * - ``otfs_demod_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at the revision's core clock
+   * - ``otfs_demod.v``
+     - final netlist, without fill cells
+   * - ``otfs_demod_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - extracted parasitics, with the kit's OpenRCX rules and the
+       capacitance scaled by 1.12 at slow and 0.88 at fast
+   * - ``otfs_demod_func.sdc``, ``otfs_demod_shift.sdc``
+     - constraints of the functional and scan shift modes as the block
+       was timed
+
+Each Liberty model is written in an OpenROAD session of its own, with
+only that corner loaded, because a session with several corners writes
+the slow clock-to-output into the fast model. The boundary driver of the
+SDC is left out of the models, since it would be counted into every arc.
+The kit has SRAM Liberty views at every corner, so no figure rests on a
+typical-only model. ``make
+read-views`` reads them back (``runs/views.rst``).
 
 Supply
 ======
 
-The block's supply pins are its TopMetal1 straps, which run north to south
-across the whole strip, alternating ``VDD`` and ``VSS``. The chip's TopMetal2
-rails run east to west over the block at a 60 um pitch, also alternating, and
-join the straps with vias where they cross. The static IR figures of the block
-assume exactly these feed points, so each net is fed every 120 um along each of
-its straps. The block's 3% static drop belongs to this level alone. Any drop in
-the chip's TopMetal2 rails and pads comes on top and must be budgeted by the
-chip.
+The block's supply pins are its TopMetal1 straps, 4 um wide and 75.6 um
+apart, which run north to south across the whole strip, alternating
+``VDD`` and ``VSS``. The chip's TopMetal2 rails must run east to west over
+the block at a 60 um pitch, also alternating, and join the straps with
+vias where they cross. The block uses no TopMetal2 of its own, so nothing
+else is in their way. The static IR figures assume exactly these feed
+points, so each net is fed every 120 um along each of its straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Static drop, base
+     - Share of the chip's budget
+   * - ``VDD``
+     - 0.98 mV (0.08%)
+     - 3%
+   * - ``VSS``
+     - 0.97 mV (0.08%)
+     - 3%
+
+The drop comes from the base's sign-off run of the fifth base at the
+workload's activity. The drop of the chip's TopMetal2
+rails and pads adds to the block's, so of a 3% share per rail the block
+leaves about 2.9% to the chip.
 
 Clocks and resets
 =================
 
-``core_clk`` runs at 110 MHz in the base revision and at 115 MHz in the ECO
-revision. ``ring_clk`` runs at 20 MHz with no phase relation to it. Both enter
-on the west edge. The block's clock trees start at those pins, so the chip
-should balance to the insertion delay given in the timing views.
+``core_clk`` runs at 110 MHz in the base and at 115 MHz in the 115 MHz
+revision. ``ring_clk`` runs at 20 MHz with no phase relation to it. Both
+enter on the west edge. The trees start at those pins, with a mean of 2.10 ns
+(``core_clk``) and 1.15 ns (``ring_clk``) of insertion delay at the slow corner, and the chip should balance its
+launch and capture registers to the latencies that the Liberty models
+give. The ``remaining`` and ``variance_negated`` registers inside the
+variable lanes are clocked later on purpose. This is inside the block and
+does not show at its ports.
 
-Each reset must stay low for at least 250 ns with both clocks running, and may
-be released at any time. The two resets are independent. A core reset alone
-leaves the ring usable and the configuration intact, and a ring reset alone
-leaves detection running.
+Each reset must stay low for at least 250 ns with both clocks running, and
+may be released at any time. The two resets are independent. A core reset
+alone leaves the ring usable and the configuration intact, and a ring
+reset alone leaves detection running.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge and layer
+     - Position (um from the west or south corner)
+     - Budget outside the block
+   * - ``s_axis_sample_*``, ``path_list_*``
+     - south, Metal4
+     - 1,643 to 1,924
+     - samples 40%, path lists 45% of the core period
+   * - ``m_axis_llr_*``
+     - north, Metal4
+     - 1,851 to 1,869
+     - 40% of the core period
+   * - ``ring_in_*``, ``ring_out_*``
+     - east, Metal3
+     - 467 to 482
+     - 50% of the ring period
+   * - clocks, resets, ``scan_*``
+     - west, Metal3
+     - 469 to 789
+     - resets and scan as the SDC of each mode
+
+The budgets count from the mean clock arrival at the block's port
+registers. Outputs are timed into 10 fF, and inputs are driven by a
+``sg13g2_buf_4``.
 
 Neighbours
 ==========
@@ -60,3 +170,6 @@ Scan
 Eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]`` in the core domain and
 ``scan_in[7]`` to ``scan_out[7]`` in the ring domain. Shift at 25 MHz with
 ``scan_mode`` and ``scan_en`` high. In functional mode both must be held low.
+The chain lengths and order are in ``scan_chains.txt`` of each build
+folder, and ``scripts/scan_shift_sim.py`` shifts through every chain of
+either revision's database.

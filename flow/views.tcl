@@ -18,7 +18,6 @@ foreach master $sram_masters {
     read_liberty $sram_dir/lib/${master}_$sram_suffix.lib
 }
 read_db $build_dir/final.odb
-set_parasitic_model
 set ::clock_tree_built 1
 
 # Scan shift constraints

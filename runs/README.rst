@@ -131,3 +131,19 @@ macros.
      - not routed
      - not routed
      - not recorded
+   * - :doc:`fifth_base` (8.70 ns in the flow, useful skew)
+     - GDS, sign-off open (one slew item)
+     - -0.26 flow at 8.70 ns, +0.287 sign-off at 9.09 ns
+     - -1.13 flow at 8.70 ns
+     - +0.04 flow
+     - none
+     - 0 (router); deck not finished
+     - not recorded
+   * - :doc:`eco_rounds` on the fifth base (8.70 ns)
+     - ECO rounds, sign-off not finished
+     - -0.12 flow
+     - -0.34
+     - +0.05 flow
+     - not measured
+     - not measured
+     - not recorded

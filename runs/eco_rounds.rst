@@ -1,6 +1,71 @@
-==========================================
-115 MHz ECO on the fourth base: the rounds
-==========================================
+==================
+115 MHz ECO rounds
+==================
+
+The 115 MHz revision is made by ECO rounds on the routed base
+(``eco/eco.tcl``, specification section "115 MHz revision"). The rounds on
+the fifth base are the revision that is delivered. The three attempts on
+the fourth base stay below as the earlier attempts.
+
+On the fifth base
+=================
+
+The rounds ran as ``make eco THREADS=8`` on the fifth base's ``final.odb``
+(:doc:`fifth_base`) with the ECO scripts of commit b441427, whose rounds
+also give a buffer that drives a net over its slew limit the
+``sg13g2_buf_4`` size. The base's post-route stage had already repaired at
+8.70 ns, so the rounds start 0.26 ns short instead of 0.34 ns on the
+fourth base, on 7 endpoints instead of 63.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Extracted WNS (ns)
+     - TNS (ns)
+     - Endpoints
+     - Hold (ns)
+     - Changes in the round
+   * - 1
+     - -0.26
+     - -1.13
+     - 7 (and the slew miss)
+     - +0.04
+     - 35 series buffers removed, 1 buffer resized for slew, 20 pin
+       swaps, 2 hold buffers
+   * - 2
+     - -0.11
+     - -0.35
+     - 4
+     - +0.05
+     - 1 cell resized, 25 pin swaps
+   * - 3
+     - -0.16
+     - -0.48
+     - 4
+     - +0.05
+     - 18 pin swaps
+   * - 4
+     - -0.12
+     - -0.34
+     - 4
+     - +0.05
+     - 29 pin swaps
+
+Round 5 only extracts. The useful skew took ``remaining`` out of the list:
+the worst endpoints are now ``metric_1`` and ``metric_2`` of lane 1 (worst
+``g_lane[1].u_var_lane/metric_2[22]``). From round 2 on, the resizer finds
+no size-up move on these paths and only swaps pins, which it estimates at
++0.095 to +0.099 ns, and the next extraction gives back -0.11 to -0.16 ns.
+The rounds do not converge, and the miss stays in ``signoff/pending``. Each
+round's figures are the flow's own extraction. The ECO sign-off run of this
+revision (``signoff run signoff/otfs_demod_eco.toml``) and the per-round
+equivalence runs had not finished when these records were written, so no
+sign-off figure of the revision on the fifth base is given here.
+
+On the fourth base
+==================
+
 
 Each attempt below started from the fourth base's ``final.odb``
 (:doc:`fourth_base`, RTL b808c17) with ``CORE_PERIOD`` at 8.70 ns, ran
@@ -20,7 +85,7 @@ of ``remaining[24]`` arrives 0.30 ns before the launch clock, but the tree
 is frozen, so that skew stays.
 
 Attempt A: sizing only
-======================
+----------------------
 
 Commit b5272ae (``eco/eco_round.tcl`` without buffer removal), run as
 ``make eco THREADS=8`` into ``build/flow/eco``. Setup repair sizes cells and
@@ -84,7 +149,7 @@ without their extracted parasitics (the base's rounds print EST-0027, "no
 estimated parasitics, using wire load models"), so it stops short.
 
 Attempt B: series buffers taken out, then sizing
-================================================
+------------------------------------------------
 
 The worst paths carry strings of buffers with one load each, left by the
 base's setup repair: on ``remaining[24]`` three ``sg13g2_buf_1`` after
@@ -148,7 +213,7 @@ hold +0.051 ns, the frozen items unchanged and the netlist equivalent: 78
 buffers removed, 152 cells resized, 78 moved, 1,108 nets rerouted.
 
 Attempt C: every violating path's strings
-=========================================
+-----------------------------------------
 
 The same round, with up to 50 violating paths read into each violating
 endpoint (``-endpoint_path_count 50 -unique_paths_to_endpoint``) and a fifth
@@ -223,7 +288,7 @@ wrote the revision's figures to ``runs/signoff.csv``. The scan shift
 simulation passed on its netlist (eight chains, no wrong bit).
 
 Where this leaves the revision
-==============================
+------------------------------
 
 Three attempts (sizing; sizing after the worst path's strings; sizing
 after every violating path's strings) missed 8.70 ns by 0.30 ns at best.
@@ -234,7 +299,7 @@ cloning, which was not tried, or a later clock at the lanes' capture flops
 frozen tree rules out. The revision is not signed off.
 
 Earlier probes
-==============
+--------------
 
 On the third base, in an earlier session whose probe scripts were not
 kept, the resizer's buffering was tried on the routed database:
@@ -253,7 +318,7 @@ on the fourth base; attempts B and C take buffers out by database edits of
 their own, after the incremental global route has started.
 
 Known weaknesses
-================
+----------------
 
 - A round's line "N nets to reroute" counts only the nets whose wires the
   round itself destroyed; it printed 0 in every ECO round although the

@@ -193,3 +193,68 @@ Stages
    * - Global route, before and after repair
      - -0.95, -0.82
      - -128.52, -72.83
+   * - Routed, extracted (post-route round 1)
+     - -0.29 (hold -0.22)
+     - -2.76
+   * - Post-route round 2, extracted
+     - -0.20 (hold +0.04)
+     - -0.76
+   * - Post-route round 3, extracted (extraction only)
+     - -0.26 (hold +0.04)
+     - -1.13
+
+Global routing ended with no overflow (38.0% of the resources used; Metal2
+54%, Metal3 61%, Metal4 14%, Metal5 38%). Setup read -0.95 ns at global
+route before repair and -0.82 ns after it, outside the 0.15 ns that the
+plan asks for before detailed routing. Detailed routing was started
+anyway, because on the fourth base the global-route estimate had read
+0.3 ns worse than the first extraction, and no time was left for another
+pass. Routed and extracted the base read -0.29 ns at 8.70 ns, against
+-0.40 ns at 9.09 ns on the fourth base. The route stage took 106 minutes,
+most of it in four rounds of antenna repair, each of which reran the
+router's first passes.
+
+.. image:: fifth_base_congestion.png
+   :width: 100%
+
+.. image:: fifth_base_layout.png
+   :width: 100%
+
+Sign-off at 110 MHz
+-------------------
+
+``make signoff`` ran ``signoff run signoff/otfs_demod.toml -D
+flow=build/flow -j 6 --record`` on the fifth base. Every check that had
+finished when this record was written passed (lock, design, size,
+structure, antenna, placement, equiv, crossings, grid, bench, parasitics,
+slack, corners, power, constrained, clocks, exceptions, sdc, coverage, ir,
+lvs, routing, macros, gatesim, rtl, mutants) except one:
+
+.. code-block:: none
+
+   FAIL  electrical   17 of 19 items passed, 869 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_frame_buf0/u_macro/A_DIN[27] 0.6947 ns (at most 0.5952)
+           fail slew/shift/slow_1p08V_125C: 1 pins over; worst u_frame_buf0/u_macro/A_DIN[27] 0.6947 ns (at most 0.5952)
+
+A ``sg13g2_buf_1`` drives 350 um of wire into that SRAM pin. The second
+post-route round rerouted the net, and the third round only extracts, so
+the flow's own report of the miss (``FLW-0060``, "slew 1") was not acted
+on. The ECO rounds now give such a driver the ``sg13g2_buf_4`` size, and
+did so on this net in the 115 MHz revision. The base needs the same move
+in the post-route stage, which means a rebuild from ``postroute``. The
+DRC deck, the levels and the goals had not finished when this record was
+written. Worst setup at the slow corner at 9.09 ns was +0.287 ns
+(``u_detect_reset`` to ``first_pipe[13]`` of lane 1), and static IR drop
+was 0.98 mV (0.08%) on ``VDD`` and 0.97 mV (0.08%) on ``VSS``.
+
+Not done
+--------
+
+- The base is not signed off: the slew miss above.
+- The own scripts (floorplan check, four-state simulation, property check,
+  scan shift simulation) were not run on the fifth base's final netlist in
+  this session. ``scripts/check_floorplan.py`` passed on its placed
+  database (52.9% and 57.6%).
+- The launch-against-capture target of 0.1 ns is missed by 0.10 ns on lane
+  0's ``product_ii`` paths onto the gated branch. Those paths met timing
+  after repair.
