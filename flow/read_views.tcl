@@ -14,6 +14,13 @@ set suffixes {
 }
 lassign [dict get $suffixes $corner] cell_suffix sram_suffix
 
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach master $sram_masters {
+    read_lef $sram_dir/lef/$master.lef
+}
+read_lef $views_dir/otfs_demod.lef
+
 # Boundary timing used for both readings
 # The same plain budgets go on the flat design and on the Liberty model, so
 # that any difference at a port is the model's own.
@@ -57,20 +64,21 @@ proc port_slacks {} {
         }
     }
     puts $report [format "%-28s %-4s %10s" port side slack_ns]
-    foreach key [lsort [dict keys $groups]] {
-        puts $report [format "%-28s %-4s %10.3f" {*}$key [dict get $groups $key]]
+    foreach group [lsort -unique [lmap port [get_ports *] {regsub {\[[0-9]+\]$} [get_full_name $port] {}}]] {
+        if {[string match *clk $group]} continue
+        foreach side {max min} {
+            if {[dict exists $groups "$group $side"]} {
+                puts $report [format "%-28s %-4s %10.3f" $group $side [dict get $groups "$group $side"]]
+            } else {
+                puts $report [format "%-28s %-4s %10s" $group $side "no path"]
+            }
+        }
     }
 }
 
 if {$part eq "flat"} {
 
     # Abstract
-    read_lef $platform_dir/lef/sg13g2_tech.lef
-    read_lef $platform_dir/lef/sg13g2_stdcell.lef
-    foreach master $sram_masters {
-        read_lef $sram_dir/lef/$master.lef
-    }
-    read_lef $views_dir/otfs_demod.lef
     set master [[ord::get_db] findMaster otfs_demod]
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
     puts $report [format "LEF: macro otfs_demod, %.2f by %.2f um, %d pins" \
@@ -117,9 +125,6 @@ print("GDS: %d top cell %s, %.2f by %.2f um at (%.2f, %.2f), %d cells, %d layers
 } else {
 
     # Liberty model in a wrapper of the block's own ports
-    read_lef $platform_dir/lef/sg13g2_tech.lef
-    read_lef $platform_dir/lef/sg13g2_stdcell.lef
-    read_lef $views_dir/otfs_demod.lef
     read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib
     read_liberty $views_dir/otfs_demod_$corner.lib
     set netlist [open $views_dir/otfs_demod.v]

@@ -31,6 +31,10 @@ KLayout's Python module.
 Liberty model against the flat netlist
 ======================================
 
+The read-back gives budgets to the data ports only. The resets and the
+scan pins are printed as "no path" in both readings, so they are not
+compared here.
+
 The same plain budgets (every data input and output timed against its
 clock at the port with zero external delay, outputs into 10 fF, 5% derate)
 were put on the flat netlist with its SPEF and on a wrapper around the
