@@ -141,8 +141,8 @@ macros.
      - not recorded
    * - :doc:`eco_rounds` on the fifth base (8.70 ns)
      - ECO rounds, sign-off not finished
-     - -0.12 flow
-     - -0.34
+     - -0.19 flow (best round -0.11)
+     - -0.54
      - +0.05 flow
      - not measured
      - not measured

@@ -51,8 +51,15 @@ fourth base, on 7 endpoints instead of 63.
      - 4
      - +0.05
      - 29 pin swaps
+   * - 5, extraction only
+     - -0.19
+     - -0.54
+     - 4
+     - +0.05
+     - none
 
-Round 5 only extracts. The useful skew took ``remaining`` out of the list:
+Round 5 only extracts, and its figures are those of the delivered
+database. The useful skew took ``remaining`` out of the list:
 the worst endpoints are now ``metric_1`` and ``metric_2`` of lane 1 (worst
 ``g_lane[1].u_var_lane/metric_2[22]``). From round 2 on, the resizer finds
 no size-up move on these paths and only swaps pins, which it estimates at
