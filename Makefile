@@ -13,7 +13,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place stitch cts repair route postroute final \
-        eco ci bench function early check-floorplan signoff clean views read-views FORCE
+        eco ci bench function early check-floorplan signoff clean views read-views eco-equiv FORCE
 
 all: place
 
@@ -185,6 +185,25 @@ signoff:
 	scripts/property_check.sh || status=1; \
 	scripts/scan_shift_sim.py --odb $(BUILD)/final.odb --chains $(BUILD)/scan_chains.txt --threads 2 || status=1; \
 	scripts/scan_shift_sim.py --odb $(ECO)/final.odb --chains $(ECO)/scan_chains.txt --threads 2 || status=1; \
+	$(MAKE) eco-equiv || status=1; \
+	exit $$status
+
+# Each ECO round's database against the frozen netlist, side by side, each
+# into a folder of its own. The delivered database is the last round's and
+# is proved by the ECO sign-off itself.
+eco-equiv: $(ECO)/final.gds
+	status=0; pids=; \
+	for odb in $(ECO)/eco_round*.odb; do \
+	    round=$$(basename $$odb .odb); \
+	    $(SIGNOFF) run $(ECO_CONFIG) --only lock,design,equiv -D flow=$(BUILD) -D round=$$round \
+	        --out build/signoff_$$round > build/signoff_$$round.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	[ -n "$$pids" ] || { echo "eco-equiv: no ECO round databases in $(ECO)"; exit 1; }; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for odb in $(ECO)/eco_round*.odb; do \
+	    round=$$(basename $$odb .odb); echo "$$round: $$(grep -E '^(PASS|FAIL|ERROR) +equiv|^SIGNOFF' build/signoff_$$round.log | tr '\n' ' ')"; \
+	    grep -qE '^PASS +equiv' build/signoff_$$round.log || status=1; \
+	done; \
 	exit $$status
 
 clean:

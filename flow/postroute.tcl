@@ -8,8 +8,10 @@ source [file join [file dirname [info script]] common.tcl]
 # differ from their estimates again, so the next round starts from a new
 # extraction, and the rounds end when nothing is left to repair. Each round
 # is a session of its own that starts from the database it extracts, so no
-# incremental routing state is carried from one round into the next.
-set round_limit 3
+# incremental routing state is carried from one round into the next. A
+# fourth round runs only when the third round's extraction still shows a
+# hold, slew or capacitance miss (postroute_round.tcl).
+set round_limit 4
 set input route
 for {set round 1} {$round <= $round_limit} {incr round} {
     set ::env(ROUND) $round

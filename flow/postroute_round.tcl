@@ -39,39 +39,56 @@ proc violations {} {
         capacitance [sta::max_capacitance_violation_count]]
 }
 
-# Registers over their capacitance limit
+# Drivers over their slew or capacitance limit
 # The resizer judges a net by its own estimate from the global route. On the
 # wires from an SRAM's capture flops to their loads, up to 950 um away on
 # the third base, that estimate came out under the extracted figure, so
-# repair_design left those flops over the Liberty limit of 0.3 pF. A register
-# that the extraction finds over its limit takes its twin of twice the drive
-# (a limit of 0.6 pF): the function, scan pins and reset stay the same.
-set register_twins {
+# repair_design left those flops over the Liberty limit of 0.3 pF. On the
+# fifth base, an sg13g2_buf_1 drove 350 um of wire into an SRAM's data pin
+# at 0.695 ns of slew (limit 0.595 ns) through two rounds for the same
+# reason. The driver of a net that the extraction finds over either limit
+# therefore takes its twin of more drive in its own place: a register keeps
+# its function, scan pins and reset, a buffer its function. Drivers of
+# other kinds are reported and left to repair_design.
+set drive_twins {
     sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
     sg13g2_sdfrbp_1  sg13g2_sdfrbp_2
     sg13g2_dfrbpq_1  sg13g2_dfrbpq_2
+    sg13g2_buf_1     sg13g2_buf_4
+    sg13g2_buf_2     sg13g2_buf_4
+    sg13g2_buf_4     sg13g2_buf_8
 }
 
-proc swap_overloaded_registers {} {
-    global register_twins
+proc strengthen_drivers {check} {
+    global drive_twins
     sta::redirect_string_begin
-    report_check_types -max_capacitance -violators
+    report_check_types $check -violators
     set text [sta::redirect_string_end]
     set swapped {}
     foreach line [split $text \n] {
         if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> inst_name pin_name]} continue
-        if {[dict exists $swapped $inst_name]} continue
         set cell [sta::find_instance $inst_name]
         if {$cell eq "NULL" || $cell eq ""} continue
-        set inst [sta::sta_to_db_inst $cell]
-        set master [[$inst getMaster] getName]
-        if {![dict exists $register_twins $master]} continue
-        set twin [dict get $register_twins $master]
-        $inst swapMaster [[ord::get_db] findMaster $twin]
-        dict set swapped $inst_name $twin
-        utl::report "Register $inst_name/$pin_name over its capacitance limit: $master to $twin"
+        set iterm [[sta::sta_to_db_inst $cell] findITerm $pin_name]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq ""} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} continue
+        set driver_inst [$driver getInst]
+        set driver_name [$driver_inst getName]
+        if {[dict exists $swapped $driver_name]} continue
+        set master [[$driver_inst getMaster] getName]
+        if {![dict exists $drive_twins $master]} {
+            utl::report "$check on [$net getName]: driver $driver_name ($master) has no twin here"
+            continue
+        }
+        set twin [dict get $drive_twins $master]
+        $driver_inst swapMaster [[ord::get_db] findMaster $twin]
+        dict set swapped $driver_name $twin
+        utl::report "$check on [$net getName] at $inst_name/$pin_name: $driver_name $master to $twin"
     }
-    utl::report "Registers swapped for a stronger twin: [dict size $swapped]"
+    utl::report "Drivers given a stronger twin for $check: [dict size $swapped]"
 }
 
 # Extracted parasitics
@@ -80,7 +97,13 @@ report_stage "round $round, extracted"
 set counts [violations]
 utl::report "Round $round violations: $counts"
 set status [open $build_dir/postroute_round$round.status w]
-if {[tcl::mathop::+ {*}[dict values $counts]] == 0 || $round == $::env(ROUND_LIMIT)} {
+# The rounds end when nothing is left, or at the round limit. From the
+# third round on, remaining setup misses at the raised flow period alone do
+# not start another round: those are left to the 115 MHz ECO, and a round
+# costs about 20 minutes of rerouting and antenna repair.
+set electrical [expr {[dict get $counts hold] + [dict get $counts slew] + [dict get $counts capacitance]}]
+if {[tcl::mathop::+ {*}[dict values $counts]] == 0 || $round == $::env(ROUND_LIMIT) ||
+    ($round >= 3 && $electrical == 0)} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     puts $status [list done $counts]
     close $status
@@ -94,7 +117,8 @@ set places_before [cell_places]
 # A rerouted net came out up to 0.2 ns slower than the repair had
 # estimated it, hence the setup margin.
 global_route -start_incremental
-swap_overloaded_registers
+strengthen_drivers -max_capacitance
+strengthen_drivers -max_slew
 repair_design -slew_margin 10 -cap_margin 10
 # A net that the router took a way of its own can have a global route that
 # misses one of its pins, and buffering on it stops with RSZ-0074. The pass
