@@ -33,6 +33,14 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# Publish spacing and clock-gate test enables, bound inside the design. The
+# design's own bench may not reach inside it and also runs on the netlists,
+# which have no ring_node, so the binds go in a bench of their own.
+[[extra_bench]]
+top = "otfs_demod_tb"
+files = ["tb/otfs_demod_tb.sv", "tb/otfs_demod_props.sv"]
+plusargs = ["+test=ring", "+test=config_race"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
