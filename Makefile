@@ -93,6 +93,7 @@ ECO_ENV = $(STAGE_ENV) ECO_DIR=$(ECO) CORE_PERIOD=8.70
 $(eval $(call fingerprint,eco,$(BUILD)/final.odb eco/eco.tcl eco/eco_round.tcl flow/extract.tcl $(COMMON_INPUTS),threads $(THREADS)))
 $(ECO)/postroute.odb: $(BUILD)/eco.inputs
 	mkdir -p $(ECO)/logs
+	rm -f $(ECO)/eco_round*
 	$(ECO_ENV) openroad -exit -no_init -no_splash -threads $(THREADS) eco/eco.tcl \
 	    > $(ECO)/logs/eco.log 2>&1 || { tail -n 20 $(ECO)/logs/eco.log; exit 1; }
 

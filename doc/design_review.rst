@@ -6,7 +6,7 @@ The plan was reviewed before design work by engineers who had no part in it
 and were given only the requirements and the plan. Each finding came with a
 failing case. The fixes below are in the specification, and each finding has
 the test or run that covers it. A second reading of the plan later added
-R-10 to R-12, and the closure runs added C-1 to C-5.
+R-10 to R-12, and the closure runs added C-1 to C-7.
 
 .. list-table::
    :header-rows: 1
@@ -156,8 +156,14 @@ R-10 to R-12, and the closure runs added C-1 to C-5.
        or a clock gate with its test enable stuck high, passes every bench
        run, since no port shows it.
      - medium
-     - Formal properties of both rules.
-     - ``scripts/property_check.sh``, which fails on both mutants.
+     - Formal properties of both rules, and the same rules as assertions
+       bound into the design in an extra bench (``tb/otfs_demod_props.sv``).
+     - ``scripts/property_check.sh``, which fails on both mutants. The
+       sign-off's mutants check now catches mutant 12 through the bound
+       assertion. It simulates mutants on the flattened netlist, where
+       ``ring_node`` no longer exists, so mutant 106 still survives there.
+       On the RTL with mutant 106 applied, bench run ``config_race`` fails
+       on the assertion.
    * - C-5
      - A new netlist resized the core afresh, so the outline moved between
        bases.
@@ -165,3 +171,26 @@ R-10 to R-12, and the closure runs added C-1 to C-5.
      - The outline is fixed at the fourth base's core, and the utilisation
        that a netlist gives is reported.
      - ``scripts/check_floorplan.py`` and the ``die_area_um2`` goal.
+   * - C-6
+     - On the fifth base, an ``sg13g2_buf_1`` drove 350 um of wire into an
+       SRAM data pin at 0.695 ns of slew against 0.595 ns. The post-route
+       repair judged the net by its global-route estimate, and the last
+       round only extracted, so sign-off failed on it.
+     - high
+     - Each post-route round gives the driver of a net that the extraction
+       finds over its slew or capacitance limit a stronger twin, and a
+       fourth round runs if the third still shows such a miss.
+     - Post-route rounds of the rebuilt fifth base (``runs/fifth_base.rst``)
+       and the ``electrical`` check of its sign-off.
+   * - C-7
+     - After five ECO rounds on the fifth base, lane 1's ``metric_2``
+       registers still missed 8.70 ns by 0.19 ns. Their leaf clocked them
+       about 0.25 ns before their launch flops, while the stage after them
+       had over 2 ns to spare, and sizing found no move.
+     - high
+     - The ECO rounds give such registers useful skew through branch and
+       delay cells on their leaf clock nets, within the setup slack after
+       them and their hold slack. The ``[frozen]`` table lists exactly these
+       cells and registers as allowed clock-tree changes.
+     - ``runs/eco_rounds.rst`` and the sign-off of
+       ``signoff/otfs_demod_eco.toml`` (frozen, slack, clocks).

@@ -576,8 +576,17 @@ drops the router's patches from the database it runs on), repairs slew,
 capacitance, setup and hold on those parasitics, and reroutes only the nets
 whose pins or cells changed. Unchanged cells are locked while the new ones
 are legalised. A rerouted net can come out up to 0.2 ns slower than the
-repair estimated, so the next round starts from a new extraction, and the
-rounds stop when nothing is left to repair, after three at most.
+repair estimated, so the next round starts from a new extraction. The
+resizer judges a net's slew and load by its own global-route estimate,
+which can lie under the extracted figure on long nets (an ``sg13g2_buf_1``
+driving 350 um into an SRAM data pin read 0.695 ns against a 0.595 ns
+limit on the fifth base). Each round therefore first gives the driver of a
+net that the extraction finds over its slew or capacitance limit a
+stronger twin in its own place (``sg13g2_buf_1`` and ``_2`` to ``_4``,
+``_4`` to ``_8``, a scan register to its ``_2`` size). The rounds stop
+when nothing is left to repair, or after the third once only setup misses
+at 8.70 ns remain, which are left to the 115 MHz ECO, and after four at
+most.
 
 The placer puts the cells between an SRAM output and its capture flop where
 their other connections pull them, up to 1,000 um from the pin. The
@@ -624,7 +633,16 @@ database as sign-off does and reads up to 50 violating paths into each
 violating endpoint. On them it takes out each buffer whose input net is
 driven by another buffer and has no other load, where driver and loads lie
 within 25 um of half perimeter: such strings, left by the base's setup
-repair, add 0.3 to 0.6 ns to the worst paths. It then resizes cells for
+repair, add 0.3 to 0.6 ns to the worst paths. A register that still misses
+setup gets useful skew when the stage after it keeps at least 0.3 ns and
+its inputs keep at least 0.05 ns of hold after the shift: it moves onto a
+branch of its leaf clock net (an ``sg13g2_buf_4`` at the registers and
+``sg13g2_dlygate4sd1_1`` cells ahead of it, named ``eco_skew_*``), about
+0.15 ns plus 0.2 ns a delay cell later at the slow corner. On the fifth
+base these were the lanes' ``metric_1`` and ``metric_2`` registers, whose
+leaf clocked them about 0.25 ns before their launch flops while the stage
+after them had over 2 ns to spare. A buffer that drives a net over its
+slew limit takes the ``sg13g2_buf_4`` size. The round then resizes cells for
 setup and buffers for hold on the extracted parasitics (setup buffering is
 left out: on the routed database the resizer's buffering moves stop on
 global routes that miss pins), locks every cell that kept its master and
@@ -633,12 +651,14 @@ whose pins or cells changed. The base's ``final`` stage then fills, checks
 and streams the result into ``build/flow/eco``. ``runs/eco_rounds.rst``
 records each attempt and round.
 
-The RTL, the netlist's function, the floorplan, macros, pins, power grid
-and clock tree are those of the base. ``signoff/otfs_demod_eco.toml``
+The RTL, the netlist's function, the floorplan, macros, pins and power
+grid are those of the base, and so is the clock tree apart from the
+``eco_skew_*`` branches. ``signoff/otfs_demod_eco.toml``
 holds the revision to the same locked limits with ``core_clk`` at 8.70 ns
 and the base's 0.273 ns setup uncertainty. Its ``[frozen]`` table compares
 the result with the base's ``final.odb`` (ports, logic, clock tree, pins,
-pin order and outline), its equivalence check compares the netlist with
+pin order and outline, with the ``eco_skew_*`` cells and the lanes' metric
+registers listed as the allowed clock-tree changes), its equivalence check compares the netlist with
 the base's synthesis netlist, and a goal allows at most 3% of the placed
 cells to be added or moved. The included limits bind ``core_clk`` to the
 base's 9.09 ns first, so a second goal holds ``period_ns`` to 8.70 ns.

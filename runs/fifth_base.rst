@@ -220,6 +220,57 @@ router's first passes.
 .. image:: fifth_base_layout.png
    :width: 100%
 
+Post-route stage rebuilt
+------------------------
+
+The first sign-off of this base (below) failed on one SRAM data pin, so
+the ``postroute`` stage was changed and rebuilt from the same routed
+database (commit 5146600, ``make final THREADS=8``, 69 minutes for the
+rounds and 6 for ``final``). Each round now gives the driver of a net that
+the extraction finds over its slew or capacitance limit a stronger twin
+before ``repair_design`` runs, and a fourth round runs only if the third
+still shows an electrical or hold miss. In round 1 this resized both SRAM
+data-pin buffers (``place35261`` and ``place35263`` of ``u_frame_buf0``,
+``sg13g2_buf_1`` to ``sg13g2_buf_4``), 12 other drivers over their
+capacitance limit, and in round 2 one more. The seven ``nand2_1``
+drivers in ``u_obs_bank1`` that the extraction also found have no larger
+twin here and were left to ``repair_design``, which cleared them.
+
+.. code-block:: none
+
+   Round 1 violations: setup 22 hold 39 slew 39 capacitance 17
+   Round 2 violations: setup 5 hold 0 slew 0 capacitance 1
+   Round 3 violations: setup 7 hold 0 slew 0 capacitance 0
+   [WARNING FLW-0060] Violations left after 3 rounds: setup 7 hold 0 slew 0 capacitance 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round, extracted, slow corner, 8.70 ns
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Nets rerouted
+   * - 1
+     - -0.29
+     - -2.76
+     - -0.22
+     - 509 (248 cells new or moved)
+   * - 2
+     - -0.21
+     - -0.76
+     - +0.04
+     - 129 (14 cells)
+   * - 3 (extraction only)
+     - -0.26
+     - -1.11
+     - +0.05
+     - none
+
+The seven setup misses left at 8.70 ns are the 115 MHz revision's work.
+The ``final`` stage at 9.09 ns read +0.13 ns of setup and +0.05 ns of hold
+(flow extraction), 61% utilisation.
+
 Sign-off at 110 MHz
 -------------------
 
