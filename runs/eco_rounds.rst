@@ -4,11 +4,71 @@
 
 The 115 MHz revision is made by ECO rounds on the routed base
 (``eco/eco.tcl``, specification section "115 MHz revision"). The rounds on
-the fifth base are the revision that is delivered. The three attempts on
-the fourth base stay below as the earlier attempts.
+the rebuilt fifth base are the revision that is delivered. The rounds on
+the fifth base before its post-route rebuild, and the three attempts on
+the fourth base, stay below as the earlier attempts.
 
-On the fifth base
-=================
+On the rebuilt fifth base, with useful skew at capture
+======================================================
+
+Five rounds on the fifth base (next section) left lane 1's ``metric_1``
+and ``metric_2`` registers short, with no sizing move left. Their timing
+report showed why: the capture leaf (``clkbuf_leaf_32`` of the variable
+lanes' gated tree) clocked ``metric_2[22]`` 0.245 ns before the launch
+flop ``own_q_product[10]`` (0.172 ns of it came back as reconvergence
+pessimism), while the paths out of the same registers had 2.0 to 2.6 ns
+to spare. A round now moves a register that misses setup onto a branch of
+its leaf clock net (``eco_skew_*``: an ``sg13g2_buf_4`` at the registers,
+with ``sg13g2_dlygate4sd1_1`` cells ahead of it as the miss needs), when
+the stage after it keeps 0.3 ns and its data and scan inputs keep 0.05 ns
+of hold after the shift (the shift taken as half at the fast corner).
+The ``[frozen]`` table of the ECO configuration lists the ``eco_skew_*``
+cells and the lanes' metric registers as allowed clock-tree changes.
+
+A trial of two rounds on the earlier ECO start database (4 threads, in a
+scratch folder) read -0.26, -0.18 and +0.03 ns at the three extractions,
+so the rounds were run on the rebuilt base with ``make signoff`` at commit
+6222384 (``make eco`` inside it, 8 threads). The start reads the same as
+before the rebuild, and one repair round closes the revision:
+
+.. code-block:: none
+
+   ECO skew branch on clknet_leaf_32_u_detect_engine\/var_clk: 4 registers, 1 delay cells, about 0.35 ns later
+   ECO skew branch on clknet_leaf_24_u_detect_engine\/var_clk: 1 registers, 1 delay cells, about 0.35 ns later
+   ECO skew branch on clknet_leaf_33_u_detect_engine\/var_clk: 1 registers, 0 delay cells, about 0.15 ns later
+   ECO skew branch on clknet_leaf_23_u_detect_engine\/var_clk: 1 registers, 0 delay cells, about 0.15 ns later
+   ECO round 2 violations: setup 0 hold 0 slew 0 capacitance 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Extracted WNS (ns)
+     - TNS (ns)
+     - Endpoints
+     - Hold (ns)
+     - Changes in the round
+   * - 1
+     - -0.26
+     - -1.11
+     - 7
+     - +0.05
+     - 4 useful-skew branches (4 ``sg13g2_buf_4``, 2
+       ``sg13g2_dlygate4sd1_1``, 7 registers moved), 8 pin swaps; no series
+       buffer left on a violating path once the branches were in, no
+       slew resize, no hold buffer
+   * - 2, extraction only
+     - +0.01
+     - 0.00
+     - 0
+     - +0.05
+     - none
+
+The delivered database is round 1's, and its worst setup slack at 8.70 ns
+is +0.01 ns by the flow's extraction.
+
+On the fifth base, before the post-route rebuild
+=================================================
 
 The rounds ran as ``make eco THREADS=8`` on the fifth base's ``final.odb``
 (:doc:`fifth_base`) with the ECO scripts of commit b441427, whose rounds
