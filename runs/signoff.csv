@@ -1,18 +1,18 @@
 name,figure,value
 otfs_demod,bench_frame_cycles,16597
-otfs_demod,cell_area_um2,1.47412e+06
+otfs_demod,cell_area_um2,1.48742e+06
 otfs_demod,core_area_um2,3.42598e+06
 otfs_demod,die_area_um2,3.52901e+06
-otfs_demod,excepted_endpoints,3152
+otfs_demod,excepted_endpoints,3156
 otfs_demod,exceptions,20
-otfs_demod,hold_slack_ns,0.050627
+otfs_demod,hold_slack_ns,0.004979
 otfs_demod,max_delays_ns,99.09
 otfs_demod,period_ns,9.09
-otfs_demod,power_mw,74.3556
-otfs_demod,setup_slack_ns,0.04616
+otfs_demod,power_mw,75.1838
+otfs_demod,setup_slack_ns,0.131382
 otfs_demod,synth_cells,104064
-otfs_demod,timed_endpoints,30007
-otfs_demod,wire_length_um,5.72227e+06
+otfs_demod,timed_endpoints,30009
+otfs_demod,wire_length_um,5.76553e+06
 otfs_demod_eco,bench_frame_cycles,16597
 otfs_demod_eco,cell_area_um2,1.47405e+06
 otfs_demod_eco,core_area_um2,3.42598e+06
