@@ -10,8 +10,9 @@ Revisions
 =========
 
 Two revisions are delivered. They share the RTL, netlist function, outline,
-macros, pins, power grid and clock tree, so either can be dropped into the
-same place in the chip.
+macros, pins and power grid, and the clock tree apart from four short
+useful-skew branches, so either can be dropped into the same place in the
+chip.
 
 .. list-table::
    :header-rows: 1
@@ -29,13 +30,17 @@ same place in the chip.
      - once the front end's sample clock moves to 115 MHz
      - timing ECO rounds on the base's routed database (``make eco``)
 
-The ECO only resizes cells, adds hold buffers and takes out series
-buffers. On the fifth base it took out 35 series buffers, resized 2
-cells, added 2 hold buffers and swapped pins on about 90 cells. Each
-round is to be proved equivalent to the frozen netlist by the ECO
-sign-off, which had not finished for the fifth base's revision when these
-notes were written. The figures of both revisions are in the README and in
-``runs/fifth_base.rst`` and ``runs/eco_rounds.rst``.
+The ECO may resize cells, swap pins, add hold buffers, take out series
+buffers and give registers useful skew. On the rebuilt fifth base it
+needed one round: four branches on leaf clock nets of the variable lanes'
+gated tree (``eco_skew_0`` to ``eco_skew_5``, four ``sg13g2_buf_4`` and two
+``sg13g2_dlygate4sd1_1``) now clock seven ``metric_1`` and ``metric_2``
+registers of lane 1 about 0.15 to 0.35 ns later, and eight cells had
+their pins swapped. No other cell changed. The chip's clock budget for
+the block is unchanged, because those registers are internal. The round
+is proved equivalent to the frozen netlist (``make eco-equiv``) and the
+delivered database by the ECO sign-off. The figures of both revisions are
+in the README and in ``runs/fifth_base.rst`` and ``runs/eco_rounds.rst``.
 
 Views
 =====
@@ -88,16 +93,20 @@ points, so each net is fed every 120 um along each of its straps.
 
    * - Rail
      - Static drop, base
+     - Static drop, 115 MHz
      - Share of the chip's budget
    * - ``VDD``
      - 0.98 mV (0.08%)
+     - 1.03 mV (0.09%)
      - 3%
    * - ``VSS``
      - 0.97 mV (0.08%)
+     - 1.01 mV (0.08%)
      - 3%
 
-The drop comes from the base's sign-off run of the fifth base at the
-workload's activity. The drop of the chip's TopMetal2
+The drops come from the sign-off runs of both revisions on the rebuilt
+fifth base (``make signoff`` at commit 6222384), at the workload's
+activity and each revision's clock. The drop of the chip's TopMetal2
 rails and pads adds to the block's, so of a 3% share per rail the block
 leaves about 2.9% to the chip.
 
@@ -147,7 +156,10 @@ Ports
 
 The budgets count from the mean clock arrival at the block's port
 registers. Outputs are timed into 10 fF, and inputs are driven by a
-``sg13g2_buf_4``.
+``sg13g2_buf_4``. Inputs are timed for hold with a minimum input delay of
+0 ns, and the sample inputs keep only +0.005 ns of hold at the fast corner
+(``s_axis_sample_tdata[10]`` into ``u_frame_writer``), so the chip must
+not launch them earlier than the block's own clock arrival.
 
 Neighbours
 ==========

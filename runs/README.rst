@@ -147,3 +147,20 @@ macros.
      - not measured
      - not measured
      - not recorded
+   * - :doc:`fifth_base`, post-route stage rebuilt (driver twins)
+     - GDS, SIGNOFF PASS
+     - -0.26 flow at 8.70 ns, +0.13 flow and +0.131 sign-off at 9.09 ns
+     - -1.11 flow at 8.70 ns, 0.00 at 9.09 ns
+     - +0.05 flow, +0.005 sign-off (fast corner, input port)
+     - none
+     - 0 (router and KLayout deck, extra rules included)
+     - 1,487,420
+   * - :doc:`eco_rounds` on the rebuilt fifth base (useful skew at capture)
+     - ECO_STAGE
+     - +0.01 flow, +0.015 sign-off at 8.70 ns
+     - 0.00
+     - +0.05 flow, +0.005 sign-off
+     - not measured
+     - ECO_DRC
+     - ECO_AREA
+

@@ -298,14 +298,63 @@ written. Worst setup at the slow corner at 9.09 ns was +0.287 ns
 (``u_detect_reset`` to ``first_pipe[13]`` of lane 1), and static IR drop
 was 0.98 mV (0.08%) on ``VDD`` and 0.97 mV (0.08%) on ``VSS``.
 
+Sign-off of the rebuilt base
+----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit 6222384 rebuilt
+``postroute`` and ``final`` and ran ``signoff run signoff/otfs_demod.toml
+-D flow=build/flow -j 6 --record`` on the result, side by side with the
+ECO and its sign-off. It took 2 hours 20 minutes, most of it in the DRC
+deck's extra rules.
+
+.. code-block:: none
+
+   PASS  electrical   19 of 19 items passed, 818 s
+   PASS  slack        39 of 39 items passed, 826 s
+   PASS  drc          3 of 3 items passed, 8389 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS otfs_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First build
+     - Rebuilt post-route stage
+   * - Setup slack, slow corner, 9.09 ns
+     - +0.287 ns
+     - +0.131 ns (lane 1 ``metric_2[22]``)
+   * - Hold slack, fast corner
+     - met
+     - +0.005 ns (input port ``s_axis_sample_tdata[10]``)
+   * - Slew misses
+     - 1 (0.695 against 0.595 ns)
+     - none
+   * - Cell area
+     - not recorded
+     - 1,487,420 um2
+   * - Power, workload
+     - not recorded
+     - 75.2 mW
+   * - Static IR drop, ``VDD``
+     - 0.08%
+     - 0.08% (0.98 mV)
+
+The driver twins cost setup margin at 9.09 ns: the worst path is now the
+lane's metric stage, which the 115 MHz ECO then moves with useful skew.
+The hold slack of the sample inputs is thin. It is met with the
+specification's port budget (minimum input delay 0 ns, ``sg13g2_buf_4``
+driver), and the flow's own timing read +0.05 ns there; the difference
+was not traced. The project's own scripts passed: the floorplan check
+(43 of 43 on the placed database), the four-state simulation and the
+property check on the RTL, and the scan shift simulation on the base's
+and the ECO's final netlists.
+
 Not done
 --------
 
-- The base is not signed off: the slew miss above.
-- The own scripts (floorplan check, four-state simulation, property check,
-  scan shift simulation) were not run on the fifth base's final netlist in
-  this session. ``scripts/check_floorplan.py`` passed on its placed
-  database (52.9% and 57.6%).
 - The launch-against-capture target of 0.1 ns is missed by 0.10 ns on lane
   0's ``product_ii`` paths onto the gated branch. Those paths met timing
   after repair.
+- The sample inputs' hold margin at the fast corner (+0.005 ns in
+  sign-off, +0.05 ns in the flow) was not traced to its cause.
