@@ -14,17 +14,17 @@ otfs_demod,synth_cells,104064
 otfs_demod,timed_endpoints,30009
 otfs_demod,wire_length_um,5.76553e+06
 otfs_demod_eco,bench_frame_cycles,16597
-otfs_demod_eco,cell_area_um2,1.47405e+06
+otfs_demod_eco,cell_area_um2,1.4875e+06
 otfs_demod_eco,core_area_um2,3.42598e+06
 otfs_demod_eco,die_area_um2,3.52901e+06
-otfs_demod_eco,eco_changed_pct,0.0911767
-otfs_demod_eco,excepted_endpoints,3152
+otfs_demod_eco,eco_changed_pct,0.00513207
+otfs_demod_eco,excepted_endpoints,3156
 otfs_demod_eco,exceptions,20
-otfs_demod_eco,hold_slack_ns,0.051353
+otfs_demod_eco,hold_slack_ns,0.00511
 otfs_demod_eco,max_delays_ns,98.7
 otfs_demod_eco,period_ns,8.7
-otfs_demod_eco,power_mw,77.6549
-otfs_demod_eco,setup_slack_ns,-0.297268
+otfs_demod_eco,power_mw,78.5194
+otfs_demod_eco,setup_slack_ns,0.014715
 otfs_demod_eco,synth_cells,104064
-otfs_demod_eco,timed_endpoints,30007
-otfs_demod_eco,wire_length_um,5.72161e+06
+otfs_demod_eco,timed_endpoints,30009
+otfs_demod_eco,wire_length_um,5.76563e+06
