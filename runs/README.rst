@@ -156,11 +156,11 @@ macros.
      - 0 (router and KLayout deck, extra rules included)
      - 1,487,420
    * - :doc:`eco_rounds` on the rebuilt fifth base (useful skew at capture)
-     - ECO to GDS, sign-off running (DRC)
+     - ECO to GDS, SIGNOFF PASS
      - +0.01 flow, +0.015 sign-off at 8.70 ns
      - 0.00
      - +0.05 flow, +0.005 sign-off
      - not measured
-     - 0 (router); deck running
-     - not recorded yet
+     - 0 (router and KLayout deck, extra rules included)
+     - 1,487,500
 

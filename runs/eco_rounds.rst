@@ -65,7 +65,25 @@ before the rebuild, and one repair round closes the revision:
      - none
 
 The delivered database is round 1's, and its worst setup slack at 8.70 ns
-is +0.01 ns by the flow's extraction.
+is +0.01 ns by the flow's extraction. The ECO sign-off in the same
+``make signoff`` run passed every check:
+
+.. code-block:: none
+
+   PASS  frozen       7 of 7 items passed, 1196 s
+   PASS  slack        39 of 39 items passed, 1121 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... period_ns=8.7 setup_slack_ns=0.014715 hold_slack_ns=0.00511 ... eco_changed_pct=0.0051321
+   SIGNOFF PASS otfs_demod_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The worst setup path in sign-off is ``variance_negated[2]`` to
+``remaining[23]`` of lane 1 (+0.015 ns), which the base's own useful skew
+serves. Round 1's database was proved equivalent to the frozen netlist by
+``make eco-equiv`` (``signoff run signoff/otfs_demod_eco.toml --only
+lock,design,equiv -D round=eco_round1``, PASS, 6 of 6 items), and the
+delivered database by the sign-off's own ``equiv``. ``frozen`` notes
+"clock_tree: frozen.except allows 13 changes", the six ``eco_skew_*``
+cells and the seven registers moved onto them.
 
 On the fifth base, before the post-route rebuild
 =================================================
