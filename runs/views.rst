@@ -2,11 +2,17 @@
 Hand-off views read back
 =========================
 
-The base's views were written by ``make views`` (``flow/views.tcl``, one
-OpenROAD session a corner and one for the shift SDC) from the fifth base's
-``final.odb`` at commit b441427, and read back by ``flow/read_views.tcl``
-(``make read-views``) in OpenROAD and its OpenSTA, at the slow and fast
-corners. The 115 MHz revision's views were not read back in this session.
+The views of both revisions were written by ``make views``
+(``flow/views.tcl``, one OpenROAD session a corner and one for the shift
+SDC) from the signed-off databases of the ``make signoff`` run at commit
+6222384 (the rebuilt fifth base and its ECO), and read back by
+``flow/read_views.tcl`` (``make read-views``) in OpenROAD and its OpenSTA,
+at the slow and fast corners. The figures below are the base's. The 115
+MHz revision's read-back gives the same LEF and GDS lines, and every
+difference between its model and its flat netlist equals the base's to
+within 0.001 ns, with setup slacks 0.39 ns smaller at its shorter period.
+The base's figures also equal those of the first build of the fifth base
+(commit b441427) to within 0.003 ns.
 
 Abstract and layout
 ===================
