@@ -214,6 +214,10 @@ pass. Routed and extracted the base read -0.29 ns at 8.70 ns, against
 most of it in four rounds of antenna repair, each of which reran the
 router's first passes.
 
+The congestion picture is from the global route. The layout picture
+below is the signed-off database's, from the ``final`` stage of the
+rebuilt base (``make signoff`` at commit 6222384).
+
 .. image:: fifth_base_congestion.png
    :width: 100%
 
