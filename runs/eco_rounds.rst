@@ -54,7 +54,7 @@ before the rebuild, and one repair round closes the revision:
      - 7
      - +0.05
      - 4 useful-skew branches (4 ``sg13g2_buf_4``, 2
-       ``sg13g2_dlygate4sd1_1``, 7 registers moved), 8 pin swaps; no series
+       ``sg13g2_dlygate4sd1_1``, 7 registers moved) and 8 pin swaps, with no series
        buffer left on a violating path once the branches were in, no
        slew resize, no hold buffer
    * - 2, extraction only

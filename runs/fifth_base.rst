@@ -348,7 +348,7 @@ The driver twins cost setup margin at 9.09 ns: the worst path is now the
 lane's metric stage, which the 115 MHz ECO then moves with useful skew.
 The hold slack of the sample inputs is thin. It is met with the
 specification's port budget (minimum input delay 0 ns, ``sg13g2_buf_4``
-driver), and the flow's own timing read +0.05 ns there; the difference
+driver). The flow's own timing read +0.05 ns there, and the difference
 was not traced. The project's own scripts passed: the floorplan check
 (43 of 43 on the placed database), the four-state simulation and the
 property check on the RTL, and the scan shift simulation on the base's
