@@ -185,8 +185,10 @@ global_route -start_incremental
 # its leaf clock net: a branch buffer at its flops and delay cells ahead of
 # it, about 0.15 ns plus 0.2 ns a delay cell at the slow corner, as in the
 # base's own useful-skew branches. One branch serves the candidates of one
-# leaf net, with as many delay cells as its largest miss needs. A register
-# is moved once: one already behind an ECO branch is left alone. The same
+# leaf net, with as many delay cells as its largest miss needs, and a
+# candidate whose own margins do not allow that larger shift stays on its
+# leaf. A register is moved once: one already behind an ECO branch is left
+# alone. The same
 # cells are taken as half as slow at the fast corner. The next round's
 # extraction gives the branch's real delay.
 set skew_keep_ns 0.3
@@ -254,8 +256,9 @@ foreach miss $misses {
     set inputs [get_pins "$flop_name/D $flop_name/SCD"]
     set hold_slow [worst_slack_through min slow -to $inputs]
     set hold_fast [worst_slack_through min fast -to $inputs]
-    if {$after < $shift + $skew_keep_ns || $hold_slow < $shift + $skew_hold_ns
-        || $hold_fast < $skew_fast_ratio * $shift + $skew_hold_ns} {
+    set allowed [expr {min($after - $skew_keep_ns, $hold_slow - $skew_hold_ns,
+                           ($hold_fast - $skew_hold_ns) / $skew_fast_ratio)}]
+    if {$allowed < $shift} {
         utl::report [format "ECO skew: %s left alone (miss %.3f, stage after %.3f, hold %.3f slow %.3f fast ns)" \
             $flop_name $slack $after $hold_slow $hold_fast]
         continue
@@ -263,7 +266,7 @@ foreach miss $misses {
     set net_name [$clock_net getName]
     set group [expr {[dict exists $skew_groups $net_name] ? [dict get $skew_groups $net_name] : {0 {}}}]
     lassign $group group_cells flops
-    dict set skew_groups $net_name [list [expr {max($group_cells, $cells)}] [concat $flops [list $flop]]]
+    dict set skew_groups $net_name [list [expr {max($group_cells, $cells)}] [concat $flops [list [list $flop $allowed]]]]
     utl::report [format "ECO skew: %s (miss %.3f, stage after %.3f, hold %.3f slow %.3f fast ns) on %s" \
         $flop_name $slack $after $hold_slow $hold_fast $net_name]
 }
@@ -276,7 +279,18 @@ foreach existing [$block getInsts] {
     }
 }
 dict for {net_name group} $skew_groups {
-    lassign $group cells flops
+    lassign $group cells candidates
+    set shift [expr {$skew_branch_ns + $cells * $skew_cell_ns}]
+    set flops {}
+    foreach candidate $candidates {
+        lassign $candidate flop allowed
+        if {$allowed < $shift} {
+            utl::report [format "ECO skew: %s left alone (allows %.3f ns, branch gives %.2f)" \
+                [$flop getName] $allowed $shift]
+            continue
+        }
+        lappend flops $flop
+    }
     set net [$block findNet $net_name]
     set head [eco_branch_cell $net [lmap flop $flops {$flop findITerm CLK}] $skew_buffer_master eco_skew_$skew_count]
     incr skew_count
@@ -285,7 +299,7 @@ dict for {net_name group} $skew_groups {
         incr skew_count
     }
     utl::report [format "ECO skew branch on %s: %d registers, %d delay cells, about %.2f ns later" \
-        $net_name [llength $flops] $cells [expr {$skew_branch_ns + $cells * $skew_cell_ns}]]
+        $net_name [llength $flops] $cells $shift]
 }
 utl::report "ECO round $round: [dict size $skew_groups] useful-skew branches"
 

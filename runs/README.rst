@@ -155,6 +155,14 @@ macros.
      - none
      - 0 (router and KLayout deck, extra rules included)
      - 1,487,420
+   * - :doc:`eco_rounds`, trial of useful skew at capture on the earlier ECO start database
+     - two ECO rounds, scratch folder, not signed off
+     - -0.26, -0.18, +0.03 flow at 8.70 ns (three extractions)
+     - 0.00 at the third
+     - +0.05 flow
+     - not measured
+     - not measured
+     - not recorded
    * - :doc:`eco_rounds` on the rebuilt fifth base (useful skew at capture)
      - ECO to GDS, SIGNOFF PASS
      - +0.01 flow, +0.015 sign-off at 8.70 ns
