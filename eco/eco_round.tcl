@@ -57,15 +57,10 @@ set pins_before [net_pins]
 set places_before [cell_places]
 
 # Series buffers on the violating paths
-# The base's setup repair left strings of buffers with one load each on
-# the variable lanes' paths: three or four sg13g2_buf_1 in a row, 0.5 to
-# 0.6 ns on each of the worst paths that sign-off reported at 8.70 ns. A
-# buffer whose input net is driven by another buffer and has no other load
-# only adds delay where the wire it splits is short: its loads then move
-# to that input net and it is deleted, so that each string keeps its first
-# buffer. A repeater whose driver and loads span more than 25 um of half
-# perimeter (about 5 fF of wire), and clock, hold and port nets, are left
-# alone.
+# Setup repair left strings of single-load buffers on the lane paths. A
+# buffer driven by another buffer on a short wire only adds delay, so its
+# loads move to its input net and it goes. Repeaters on wires over 25 um of
+# half perimeter, and clock, hold and port nets, stay.
 set series_span_um 25
 proc data_path_buffers {} {
     sta::redirect_string_begin
@@ -167,30 +162,19 @@ proc remove_series_buffer {name} {
 }
 
 # Repair
-# Only sizing and pin swaps, so that no net is added and every unchanged
-# net keeps its extracted parasitics while the resizer judges a move. The
-# buffering moves build their trees from global routes, which on the routed
-# base miss pins (RSZ-0074), and the resizer's own buffer removal crashed.
+# Sizing and pin swaps only, so that every unchanged net keeps its extracted
+# parasitics. Buffering stops on the routed base (RSZ-0074), and the
+# resizer's own buffer removal crashed.
 global_route -start_incremental
 
 # Useful skew at capture
-# On the fifth base the last misses at 8.70 ns were the lane 1 metric_1 and
-# metric_2 registers: their leaf of the gated variable-lane tree clocked them
-# 0.245 ns before the launch flop's leaf (0.17 ns of it returned as
-# reconvergence pessimism), while the stage after them had over 2 ns to
-# spare, and sizing and pin swaps had found no further move in five rounds.
-# A capture register whose stage after keeps at least skew_keep_ns of
-# setup slack after the shift, and whose data and scan inputs keep at least
-# skew_hold_ns of hold slack at both corners, is moved onto a branch of
-# its leaf clock net: a branch buffer at its flops and delay cells ahead of
-# it, about 0.15 ns plus 0.2 ns a delay cell at the slow corner, as in the
-# base's own useful-skew branches. One branch serves the candidates of one
-# leaf net, with as many delay cells as its largest miss needs, and a
-# candidate whose own margins do not allow that larger shift stays on its
-# leaf. A register is moved once: one already behind an ECO branch is left
-# alone. The same
-# cells are taken as half as slow at the fast corner. The next round's
-# extraction gives the branch's real delay.
+# A missing capture register moves onto a branch of its leaf clock net (a
+# buffer and delay cells, about 0.15 ns plus 0.2 ns a delay cell at slow and
+# half that at fast). One branch serves one leaf net. Every register on it
+# must keep skew_keep_ns of setup slack in the stage after and skew_hold_ns
+# of hold at both corners at the branch's shift, or it stays on its leaf. A
+# register already behind an ECO branch is not moved again, and the next
+# round's extraction gives the branch's real delay.
 set skew_keep_ns 0.3
 set skew_hold_ns 0.05
 set skew_branch_ns 0.15
@@ -311,8 +295,8 @@ utl::report "ECO round $round: $removed series buffers removed"
 report_stage "ECO round $round, series buffers removed"
 
 # Slew
-# A buffer that drives a net over its slew limit takes the four-times size
-# in its own place. The net and its wires stay, so no global route is needed.
+# A buffer over its slew limit takes the four-times size in its place, so
+# the net and its wires stay.
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_text [sta::redirect_string_end]
@@ -337,8 +321,7 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
 report_stage "ECO round $round, repaired"
 
 # Legalise
-# Cells that kept their master and place are locked, so that only resized
-# and new cells move.
+# Lock unchanged cells, so that only resized and new cells move
 set locked {}
 set places_now [cell_places]
 foreach inst [$block getInsts] {

@@ -18,9 +18,8 @@ set sram_masters {
 # TopMetal2 belongs to the chip.
 set signal_layers {Metal2 Metal5}
 
-# Clock nets are routed on Metal4 and Metal5, whose resistance is a quarter
-# of the lower layers'. Estimated as the platform's average wire, the tree
-# came out with 3.8 ns of insertion delay across the strip.
+# Clock nets are routed on Metal4 and Metal5, at a quarter of the lower
+# layers' resistance, and estimated on those layers.
 set clock_layers {Metal4 Metal5}
 
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -64,10 +63,8 @@ proc read_constraints {} {
 }
 
 # Parasitics
-# Sign-off extracts once and takes the capacitance 12% up at the slow corner
-# and 12% down at the fast one, resistance unchanged. The placement and
-# routing estimates follow the same rule, so that repair works on the
-# figures that sign-off will see.
+# Capacitance 12% up at slow and 12% down at fast, resistance unchanged, as
+# sign-off extracts
 set capacitance_scale {slow 1.12 fast 0.88}
 
 proc set_parasitic_model {} {
@@ -90,8 +87,8 @@ proc set_parasitic_model {} {
     }
 }
 
-# Extracted parasitics of a routed database, one SPEF a corner, written by
-# extract.tcl in a session of its own, because extraction drops the
+# Extracted parasitics
+# extract.tcl runs in a session of its own, because extraction drops the
 # router's patches from the database that it runs on.
 proc read_extracted {odb_file spef_base} {
     global project_root capacitance_scale thread_count

@@ -56,12 +56,9 @@ foreach macro [$block getInsts] {
 detailed_placement
 
 # Trees
-# Liberty's fanout limit of 8 holds on the clock nets too, so leaf clusters
-# take 8 sinks at most. Both roots enter at the west end of the band. A fixed
-# buffer distance (100 or 200 um) and a 60 um cluster diameter gave the same
-# long leaf wires as the tool's own choice, with 0.5 ns more insertion delay,
-# so both are left to the tool. Non-default rules are left off, because
-# repair stops on them (ODB-0445).
+# Liberty's fanout limit of 8 binds the clock nets too, so clusters take 8
+# sinks at most. Non-default rules stay off because repair stops on them
+# (ODB-0445).
 clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
@@ -72,11 +69,9 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 
 # Tree clean-up
-# The tree builder left one SRAM branch root with 16 loads against the
-# fanout limit of 8, and hung some sinks 300 um or more from their buffer
-# (the ring reset synchroniser sat 1,200 um from its leaf, at 273 ps of
-# clock slew). A clock net with more than eight loads is split into groups
-# of eight along x, and far loads get a buffer of their own beside them.
+# The tree builder can leave a net over the fanout limit and hang sinks far
+# from their buffer. We split such nets into groups of eight along x and give
+# far loads a buffer of their own.
 set far_limit [expr {300 * $dbu}]
 set group_gap [expr {150 * $dbu}]
 set split_master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -168,13 +163,11 @@ utl::report "Clock split buffers: $split_count"
 repair_clock_nets
 
 # Useful skew in the variable lanes
-# The variance product (remaining) is the longest stage of the lanes, and the
-# normalisation stage after it had 1.9 ns to spare at 8.70 ns. Its capture
-# flops are clocked later through a branch buffer and a chain of delay cells
-# on each of their leaf nets, and the symbol variance (variance_negated) that
-# feeds the product a little later too. A delay cell adds about 0.2 ns at the
-# slow corner. Each branch must move its flops' mean arrival by at least the
-# figure given, or the stage stops.
+# The variance product (remaining) is the longest lane stage, and the stage
+# after it has time to spare. Its capture flops, and those of
+# variance_negated, are clocked later through a branch buffer and delay cells
+# (about 0.2 ns each at slow). The stage stops if a branch moves its flops'
+# mean arrival by less than the figure given.
 set skew_plan {remaining {5 1.0} variance_negated {1 0.15}}
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
 set skew_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -242,9 +235,7 @@ global_connect
 estimate_parasitics -placement
 
 # Clock tree report
-# Latency of every register clock pin at each corner, from the sign-off
-# helper that the SDC sources, for each clock and for each branch below a
-# clock gate or an SRAM branch buffer.
+# Latency at each corner for each clock and each gated or SRAM branch
 proc branch_of {flop} {
     set net [[$flop findITerm CLK] getNet]
     while 1 {
@@ -322,8 +313,6 @@ foreach macro [$block getInsts] {
     }
 }
 # Launch and capture on the worst paths
-# A capture clock that arrives before its launch clock takes from the period,
-# so the worst setup paths are listed with both arrivals at the slow corner.
 puts $report "\nWorst core_clk setup paths, slow corner: slack, launch, capture and their difference"
 set capture_lead 0.0
 foreach path_end [find_timing_paths -path_delay max -corner slow -path_group core_clk -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
@@ -377,8 +366,7 @@ dict for {clock pins} $latencies {
 }
 
 # Clock-pin slew
-# The flow loads only the slow and fast corners, so the slow slew stands as
-# an upper bound for sign-off's typical one.
+# Only slow and fast are loaded here, so slow stands in for typical.
 set slow_scene [sta::find_scene slow]
 set worst_slew 0.0
 set worst_slew_pin ""

@@ -10,8 +10,8 @@ read_constraints
 set_dont_use $dont_use_cells
 
 # Synthesis buffers
-# ABC buffers every high-fanout net, about as many buffers as logic cells.
-# We remove them all here and let repair_design buffer from placement.
+# ABC buffers about as many nets as it has logic cells. We remove them all
+# and let repair_design buffer from placement.
 remove_buffers
 
 # Area
@@ -101,9 +101,8 @@ proc row_height {row} {
 }
 
 # Core size
-# The outline is fixed at RTL freeze: the 4:1 strip that the frozen netlist
-# filled to 53%, a 3,699.36 by 926.10 um core. A later netlist keeps it, so
-# its utilisation is measured here rather than set.
+# The outline was fixed at RTL freeze, so utilisation is measured here
+# rather than set.
 set core_width 3699.36
 set core_height 926.10
 set row_limit [expr {max([row_length $north_row], [row_length $south_row])}]

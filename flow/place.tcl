@@ -34,12 +34,9 @@ utl::report [format "Row fill %.1f%%, target density %.2f" [expr {100.0 * $cell_
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 
 # SRAM capture cells
-# Every SRAM output goes into a flop beside its pin edge, through at most
-# the two or three gates of the flop's load enable. The placer left the
-# first gate 65 to 225 um from its pin and the flop up to 1,000 um away,
-# which put up to 100 fF on macro outputs rated for 64 fF and took the read
-# path's margin. The cells from each pin to its flop are stacked at the
-# pin's x, a row apart, just clear of the pin halo, before legalisation.
+# The placer spread each SRAM output's capture cone far from its pin, over
+# the macro's 64 fF output rating. The cells from each pin to its flop are
+# stacked at the pin's x, a row apart, just clear of the pin halo.
 set capture_gap [expr {34 * $dbu}]
 set row_height [[[lindex [$block getRows] 0] getBBox] dy]
 set capture_count 0

@@ -2,15 +2,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Rounds
-# Repair before routing works on estimates, and the routed nets come out
-# longer. Each round extracts the routed database as sign-off does, repairs
-# on those parasitics, and reroutes the changed nets. The rerouted nets then
-# differ from their estimates again, so the next round starts from a new
-# extraction, and the rounds end when nothing is left to repair. Each round
-# is a session of its own that starts from the database it extracts, so no
-# incremental routing state is carried from one round into the next. A
-# fourth round runs only when the third round's extraction still shows a
-# hold, slew or capacitance miss (postroute_round.tcl).
+# Each round extracts, repairs on those parasitics and reroutes the changed
+# nets, in a session of its own so that no incremental routing state carries
+# over. A fourth round runs only for a hold, slew or capacitance miss.
 set round_limit 4
 set input route
 for {set round 1} {$round <= $round_limit} {incr round} {

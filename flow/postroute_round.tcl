@@ -40,16 +40,11 @@ proc violations {} {
 }
 
 # Drivers over their slew or capacitance limit
-# The resizer judges a net by its own estimate from the global route. On the
-# wires from an SRAM's capture flops to their loads, up to 950 um away on
-# the third base, that estimate came out under the extracted figure, so
-# repair_design left those flops over the Liberty limit of 0.3 pF. On the
-# fifth base, an sg13g2_buf_1 drove 350 um of wire into an SRAM's data pin
-# at 0.695 ns of slew (limit 0.595 ns) through two rounds for the same
-# reason. The driver of a net that the extraction finds over either limit
-# therefore takes its twin of more drive in its own place: a register keeps
-# its function, scan pins and reset, a buffer its function. Drivers of
-# other kinds are reported and left to repair_design.
+# repair_design judges long nets by its global-route estimate, which can
+# come out under the extracted figure, so it leaves such nets over the
+# limit. A buffer or register driver that the extraction finds over either
+# limit takes its stronger twin in place. Other drivers are reported and
+# left to repair_design.
 set drive_twins {
     sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
     sg13g2_sdfrbp_1  sg13g2_sdfrbp_2
@@ -97,10 +92,9 @@ report_stage "round $round, extracted"
 set counts [violations]
 utl::report "Round $round violations: $counts"
 set status [open $build_dir/postroute_round$round.status w]
-# The rounds end when nothing is left, or at the round limit. From the
-# third round on, remaining setup misses at the raised flow period alone do
-# not start another round: those are left to the 115 MHz ECO, and a round
-# costs about 20 minutes of rerouting and antenna repair.
+# From the third round on, setup misses at the raised flow period alone
+# start no further round. They are left to the 115 MHz ECO, and a round
+# costs about 20 minutes.
 set electrical [expr {[dict get $counts hold] + [dict get $counts slew] + [dict get $counts capacitance]}]
 if {[tcl::mathop::+ {*}[dict values $counts]] == 0 || $round == $::env(ROUND_LIMIT) ||
     ($round >= 3 && $electrical == 0)} {
@@ -114,15 +108,14 @@ set pins_before [net_pins]
 set places_before [cell_places]
 
 # Repair
-# A rerouted net came out up to 0.2 ns slower than the repair had
-# estimated it, hence the setup margin.
+# The setup margin covers rerouted nets, which came out up to 0.2 ns slower
+# than estimated.
 global_route -start_incremental
 strengthen_drivers -max_capacitance
 strengthen_drivers -max_slew
 repair_design -slew_margin 10 -cap_margin 10
-# A net that the router took a way of its own can have a global route that
-# misses one of its pins, and buffering on it stops with RSZ-0074. The pass
-# then runs again without buffering.
+# Buffering stops with RSZ-0074 where a global route misses a pin, so
+# the pass then runs again without it.
 if {[catch {repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 100} message]} {
     utl::warn FLW 61 "Setup repair stopped: $message"
     repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 100 -skip_buffering
@@ -131,8 +124,7 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 report_stage "round $round, repaired"
 
 # Legalise
-# Cells that kept their master and place are locked, so that only new,
-# moved and resized cells move.
+# Lock unchanged cells, so that only new, moved and resized cells move
 set locked {}
 set places_now [cell_places]
 foreach inst [$block getInsts] {
@@ -150,8 +142,6 @@ foreach inst $locked {
 check_placement -verbose
 
 # Wires of changed nets
-# A net is rerouted when its pins changed or one of its cells moved or
-# changed master.
 set moved {}
 dict for {name place} [cell_places] {
     if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {

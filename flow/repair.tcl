@@ -2,11 +2,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Constraints with the tree
-# The port budgets count from the mean clock arrival at the registers, which
-# exists only now. The SDC is sourced again with the tree built, so that each
-# port delay takes a reference pin. It is read once, before any parasitics:
-# read a second time in one session, repair worked on stale clock latencies
-# and left 0.6 ns of hold and 0.25 ns of setup that a fresh session found.
+# The port budgets count from the mean clock arrival, which exists only now.
+# Read the SDC once, before any parasitics. Read a second time in one
+# session, repair worked on stale clock latencies.
 set ::clock_tree_built 1
 open_stage cts
 set block [ord::get_db_block]
@@ -26,9 +24,7 @@ report_stage "after setup repair"
 
 # Rebuffer chains
 # repair_timing can string long chains of rebuffer cells on a side path and
-# fail there. Where a chain is longer than four, it goes, and setup repair
-# runs once more on the plain net. Instance names carry their module path,
-# so only the last part is matched.
+# fail there. Chains longer than four go, and setup repair runs again.
 proc is_rebuffer {inst} {
     return [regexp {(^|/)rebuffer[0-9]+$} [$inst getName]]
 }
@@ -74,17 +70,14 @@ if {[llength $names]} {
     }
     rsz::remove_buffers_cmd $instances
 
-    # Without buffering, because a second pass strung the same chain again
-    # (26 cells within 10 um on a lane's normalisation path).
+    # Without buffering, since a second pass strung the same chain again
     repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 200 -skip_buffering
     report_stage "after the rebuffer chains"
 }
 
 # Hold
-# Hold is checked at both corners and binds at fast. The shift paths between
-# neighbouring flops of a chain are the shortest in the block. Hold repair may
-# not take setup slack: allowed to, it put 1,127 buffers on the gated trees'
-# skewed paths and took setup from -0.22 to -0.85 ns.
+# Hold repair may not take setup slack. Allowed to, it loaded the gated
+# trees' skewed paths with buffers and lost 0.6 ns of setup.
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 report_stage "after hold repair"
 
