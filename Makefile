@@ -37,9 +37,13 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 $(eval $(call fingerprint,synth,$(VERILOG_FILES) flow/config.mk constraints/otfs_demod_func.sdc,$(VERILOG_FILES)))
 
+# The two steps run as separate calls, because under make -j (as in make
+# signoff) ORFS would start the second before the first has written its input.
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	$(ORFS) clean_synth > /dev/null
-	$(ORFS) do-yosys-canonicalize do-yosys 2>&1 | tee $(BUILD)/logs/synth.log > /dev/null
+	$(ORFS) do-yosys-canonicalize > $(BUILD)/logs/synth_canonicalize.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/logs/synth_canonicalize.log; exit 1; }
+	$(ORFS) do-yosys > $(BUILD)/logs/synth.log 2>&1 || { tail -n 20 $(BUILD)/logs/synth.log; exit 1; }
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_WORK)/reports/ihp-sg13g2/otfs_demod/base/synth_stat.txt $(BUILD)/synth_stat.txt
 
