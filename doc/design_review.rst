@@ -2,11 +2,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it
-and were given only the requirements and the plan. Each finding came with a
-failing case. The fixes below are in the specification, and each finding has
-the test or run that covers it. A second reading of the plan later added
-R-10 to R-12, and the closure runs added C-1 to C-7.
+The design review of the architecture plan was made before any design
+work, from the requirements and the plan alone. Each finding came with a
+failing case. The
+fixes are in the specification, and each finding names the test or run that
+covers it. A second reading of the plan added R-10 to R-12, and the closure
+runs added C-1 to C-7.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +19,7 @@ R-10 to R-12, and the closure runs added C-1 to C-7.
      - Fix
      - Covered by
    * - DR-1
-     - One path (delay 0, Doppler 0, gain 1) and three zero-gain slots: after
+     - One path (delay 0, Doppler 0, gain 1) and three zero-gain slots. After
        the variable pass removes the symbol's own share, the variance is 0
        and every score divides by it. Four paths at high SNR reach the same
        once beliefs are certain.
@@ -29,7 +30,7 @@ R-10 to R-12, and the closure runs added C-1 to C-7.
      - Bench frames ``single_path_high_snr``, ``four_paths_high_snr`` and
        ``zero_noise``. The model asserts ``v >= 1024`` on every edge.
    * - DR-2
-     - One path with delay 0 and Doppler 4: the cell at ``l = 31`` is turned
+     - One path with delay 0 and Doppler 4. The cell at ``l = 31`` is turned
        by 87 degrees against the gain alone, so the wrong point wins at any
        SNR. Cells with ``l < lp`` also carry ``exp(-j 2 pi k / 16)``.
      - high
@@ -39,7 +40,7 @@ R-10 to R-12, and the closure runs added C-1 to C-7.
        against the model. The model's self-test checks the relation against
        a time-domain channel, and its error-rate table at high SNR.
    * - DR-3
-     - Input always valid: frame 0 detects in buffer 0 and frame 1 waits in
+     - Input always valid. Frame 0 detects in buffer 0 and frame 1 waits in
        buffer 1, yet ``tready`` stays high and frame 2 overwrites frame 1.
      - high
      - ``s_axis_sample_tready`` is high only while the frame writer owns a
@@ -47,15 +48,15 @@ R-10 to R-12, and the closure runs added C-1 to C-7.
      - Bench run ``workload`` with input always valid. The bench checks
        every frame's LLRs, so an overwritten frame fails it.
    * - DR-4
-     - LLR ``tready`` taken through a register: low, high, high sends beat
-       ``b`` twice, so the signature and TLAST count slip.
+     - LLR ``tready`` taken through a register. The sequence low, high, high
+       sends beat ``b`` twice, so the signature and TLAST count slip.
      - medium
      - ``m_axis_llr_tready`` drives the load enables of the output and skid
        registers through a gate or two.
      - Bench run with random ``tready``, stream assertions, signature
        compared with the model.
    * - DR-5
-     - A configuration is taken, then the core alone is reset: its working
+     - A configuration is taken, then the core alone is reset. Its working
        copy returns to the default while the ring still reads back the
        written value. A ring reset alone clears the ring's last-seen status
        toggle.
@@ -72,7 +73,7 @@ R-10 to R-12, and the closure runs added C-1 to C-7.
      - Held words have no reset. The toggles follow DR-5.
      - The reset sweeps above, and the four-state simulation.
    * - DR-7
-     - A core reset alone after sample 300: every later frame is 300 samples
+     - A core reset alone after sample 300. Every later frame is 300 samples
        out of line and lists pair with the wrong frames. A lost list shifts
        every later pairing.
      - high
@@ -96,8 +97,8 @@ R-10 to R-12, and the closure runs added C-1 to C-7.
        sides facing a gap.
      - CI floorplan check, then DRC and LVS in the first full pass.
    * - R-10
-     - A path at Doppler -1, sent as code 15, with ``lp = 0`` and ``l = 16``:
-       read unsigned, the phase is 168.75 degrees instead of -11.25, so the
+     - A path at Doppler -1, sent as code 15, with ``lp = 0`` and ``l = 16``.
+       Read unsigned, the phase is 168.75 degrees instead of -11.25, so the
        path's contribution is inverted. A model built on the same reading
        agrees with the RTL.
      - high
@@ -124,14 +125,14 @@ R-10 to R-12, and the closure runs added C-1 to C-7.
      - Bench run with a core reset during LLR output, checking the flag on
        the next frame's first beat.
    * - C-1
-     - The 115 MHz revision on the fourth base: after three ECO attempts
+     - The 115 MHz revision on the fourth base. After three ECO attempts
        30 endpoints in the variance product still miss 8.70 ns by up to
        0.297 ns. Placement, tree and both repairs had aimed at 9.09 ns.
      - high
      - The fifth base is placed, clocked and repaired at 8.70 ns and signed
        off at 9.09 ns. The ``remaining`` flops take useful skew from the
        stage after them.
-     - ``runs/fifth_base.rst``, the ECO rounds and the sign-off of
+     - Run record Fifth base, the ECO rounds and the sign-off of
        ``signoff/otfs_demod_eco.toml``.
    * - C-2
      - Estimated as the average layer, the core tree had 3.80 ns of
@@ -142,8 +143,8 @@ R-10 to R-12, and the closure runs added C-1 to C-7.
      - Clock nets on Metal4 and Metal5, estimated with their resistance.
        Targets for insertion, launch against capture, port registers and
        clock-pin slew in the specification.
-     - ``reports/clock_tree.txt`` of the tree stage, recorded in
-       ``runs/fifth_base.rst``.
+     - ``reports/clock_tree.txt`` of the tree stage, recorded in the run
+       record Fifth base.
    * - C-3
      - The ECO configuration's 8.70 ns ``core_clk`` entry never binds,
        because the included limits name the base's 9.09 ns entry first.
@@ -180,17 +181,17 @@ R-10 to R-12, and the closure runs added C-1 to C-7.
      - Each post-route round gives the driver of a net that the extraction
        finds over its slew or capacitance limit a stronger twin, and a
        fourth round runs if the third still shows such a miss.
-     - Post-route rounds of the rebuilt fifth base (``runs/fifth_base.rst``)
+     - Post-route rounds of the rebuilt fifth base (run record Fifth base)
        and the ``electrical`` check of its sign-off.
    * - C-7
-     - After five ECO rounds on the fifth base, lane 1's ``metric_2``
-       registers still missed 8.70 ns by 0.19 ns. Their leaf clocked them
-       about 0.25 ns before their launch flops, while the stage after them
-       had over 2 ns to spare, and sizing found no move.
+     - After five ECO rounds on the fifth base, lane 1's ``metric_1`` and
+       ``metric_2`` registers still missed 8.70 ns by 0.19 ns. Their leaf
+       clocked them about 0.25 ns before their launch flops, while the stage
+       after them had over 2 ns to spare, and sizing found no move.
      - high
      - The ECO rounds give such registers useful skew through branch and
        delay cells on their leaf clock nets, within the setup slack after
        them and their hold slack. The ``[frozen]`` table lists exactly these
        cells and registers as allowed clock-tree changes.
-     - ``runs/eco_rounds.rst`` and the sign-off of
+     - Run record 115 MHz ECO rounds and the sign-off of
        ``signoff/otfs_demod_eco.toml`` (frozen, slack, clocks).

@@ -3,8 +3,7 @@ Integration notes
 =================
 
 ``otfs_demod`` is a hard block of one flat level, placed in the strip between
-the radio front end (south) and the LDPC decoder (north). This page gives what
-the chip needs from the block and what the block needs from the chip.
+the radio front end (south) and the LDPC decoder (north).
 
 Revisions
 =========
@@ -32,15 +31,15 @@ chip.
 
 The ECO may resize cells, swap pins, add hold buffers, take out series
 buffers and give registers useful skew. On the rebuilt fifth base it
-needed one round: four branches on leaf clock nets of the variable lanes'
+needed one round. Four branches on leaf clock nets of the variable lanes'
 gated tree (``eco_skew_0`` to ``eco_skew_5``, four ``sg13g2_buf_4`` and two
 ``sg13g2_dlygate4sd1_1``) now clock seven ``metric_1`` and ``metric_2``
-registers of lane 1 about 0.15 to 0.35 ns later, and eight cells had
-their pins swapped. No other cell changed. The chip's clock budget for
-the block is unchanged, because those registers are internal. The round
-is proved equivalent to the frozen netlist (``make eco-equiv``) and the
-delivered database by the ECO sign-off. The figures of both revisions are
-in the README and in ``runs/fifth_base.rst`` and ``runs/eco_rounds.rst``.
+registers of lane 1 about 0.15 to 0.35 ns later, and eight cells had their
+pins swapped. No other cell changed. The chip's clock budget for the block
+is unchanged, because those registers are internal. Each round's database is
+proved equivalent to the frozen netlist by ``make eco-equiv``, and the
+delivered database by the ECO sign-off's own ``equiv`` check. The figures of both revisions are in the
+README and in the run records Fifth base and 115 MHz ECO rounds.
 
 Views
 =====
@@ -74,8 +73,8 @@ only that corner loaded, because a session with several corners writes
 the slow clock-to-output into the fast model. The boundary driver of the
 SDC is left out of the models, since it would be counted into every arc.
 The kit has SRAM Liberty views at every corner, so no figure rests on a
-typical-only model. ``make
-read-views`` reads them back (``runs/views.rst``).
+typical-only model. ``make read-views`` reads the views back (run record
+Hand-off views read back).
 
 Supply
 ======
@@ -115,12 +114,12 @@ Clocks and resets
 
 ``core_clk`` runs at 110 MHz in the base and at 115 MHz in the 115 MHz
 revision. ``ring_clk`` runs at 20 MHz with no phase relation to it. Both
-enter on the west edge. The trees start at those pins, with a mean of 2.10 ns
-(``core_clk``) and 1.15 ns (``ring_clk``) of insertion delay at the slow corner, and the chip should balance its
-launch and capture registers to the latencies that the Liberty models
-give. The ``remaining`` and ``variance_negated`` registers inside the
-variable lanes are clocked later on purpose. This is inside the block and
-does not show at its ports.
+enter on the west edge, where the trees start. At the slow corner the mean
+insertion delay is 2.10 ns (``core_clk``) and 1.15 ns (``ring_clk``). The
+chip should balance its launch and capture registers to the latencies that
+the Liberty models give. The ``remaining`` and ``variance_negated``
+registers inside the variable lanes are clocked later on purpose. This is
+inside the block and does not show at its ports.
 
 Each reset must stay low for at least 250 ns with both clocks running, and
 may be released at any time. The two resets are independent. A core reset
@@ -157,9 +156,9 @@ Ports
 The budgets count from the mean clock arrival at the block's port
 registers. Outputs are timed into 10 fF, and inputs are driven by a
 ``sg13g2_buf_4``. Inputs are timed for hold with a minimum input delay of
-0 ns, and the sample inputs keep only +0.005 ns of hold at the fast corner
-(``s_axis_sample_tdata[10]`` into ``u_frame_writer``), so the chip must
-not launch them earlier than the block's own clock arrival.
+0 ns. The sample inputs keep only +0.005 ns of hold at the fast corner
+(``s_axis_sample_tdata[10]`` into ``u_frame_writer``), so the chip must not
+launch them earlier than the block's own clock arrival.
 
 Neighbours
 ==========
@@ -179,9 +178,10 @@ Neighbours
 Scan
 ====
 
-Eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]`` in the core domain and
-``scan_in[7]`` to ``scan_out[7]`` in the ring domain. Shift at 25 MHz with
-``scan_mode`` and ``scan_en`` high. In functional mode both must be held low.
+The block has eight chains, ``scan_in[6:0]`` to ``scan_out[6:0]`` in the
+core domain and ``scan_in[7]`` to ``scan_out[7]`` in the ring domain. They
+shift at 25 MHz with ``scan_mode`` and ``scan_en`` high. In functional mode
+both must be held low.
 The chain lengths and order are in ``scan_chains.txt`` of each build
 folder, and ``scripts/scan_shift_sim.py`` shifts through every chain of
 either revision's database.

@@ -1,10 +1,11 @@
-==================
+====================
 otfs_demod interface
-==================
+====================
 
-This page gives what is seen at the ports and in the ring registers of
-``otfs_demod``, fully enough to verify from. The arithmetic behind the LLRs is
-in :doc:`specification`.
+``otfs_demod`` takes samples and path lists on its south edge, sends LLRs on
+its north edge and is a node of the register ring on its east edge. Clocks,
+resets and scan enter on the west edge. The arithmetic behind the LLRs is
+given in the block specification.
 
 Ports
 =====
@@ -53,7 +54,7 @@ Ports
      - 1
      - 
      - west
-     - test mode: resets come straight from the pins
+     - test mode, in which resets come straight from the pins
    * - ``scan_in[7:0]``
      - in
      - 8
@@ -168,11 +169,13 @@ Sample stream
 
 A frame is 512 beats. The sample for delay ``l`` and time slot ``n`` is beat
 ``l + 32 n``. TLAST marks beat 511 and ``tuser`` on beat 0 gives the frame
-number. A TLAST on an earlier beat ends a malformed frame, which is dropped
-and counted. A frame of 512 beats without TLAST is kept, and the beats up to
-and including the next TLAST are discarded. The stream follows AXI4-Stream:
-the block never lowers ``tready`` without a reason in this section, and a beat
-is taken in each cycle with ``tvalid`` and ``tready`` high.
+number. The stream follows AXI4-Stream, and a beat is taken in each cycle
+with ``tvalid`` and ``tready`` high. The block lowers ``tready`` only for the
+reasons given in this section.
+
+A TLAST on an earlier beat ends a malformed frame, which is dropped and
+counted. A frame of 512 beats without TLAST is kept, and the beats up to and
+including the next TLAST are discarded.
 
 ``tready`` is 0 during a core reset and while neither frame buffer is free.
 After a core reset it is 1 while the frame writer discards beats up to and
@@ -215,17 +218,20 @@ slots 0 to 3. Bit 63 marks the header. Unused slots carry zero gain.
      - [4:0]
      - delay ``lp``, 0..31
 
-Other bits are ignored. The table holds eight lists. A header starts a new
-list. A list cut short by a header is discarded and counted, and so are path
-words without a header before them and any word after the fourth path word.
-After a core reset the table discards words until a header arrives.
-``path_list_ready`` is 0 during a core reset, while eight complete lists wait,
-and for a few cycles while the table reads a list out for a frame start.
+Other bits are ignored. The table holds eight lists, and a header starts a
+new list. ``path_list_ready`` is 0 while eight complete lists wait and for a
+few cycles while the table reads a list out for a frame start.
+
+A list cut short by a header is discarded and counted, and so are path words
+without a header before them and any word after the fourth path word.
+``path_list_ready`` is 0 during a core reset, and after the reset the table
+discards words until a header arrives.
 
 LLR stream
 ==========
 
-One beat per symbol, in the order ``q = 32 k + l`` (``q`` from 0 to 511).
+The stream carries one beat per symbol, in the order ``q = 32 k + l`` (``q``
+from 0 to 511).
 
 .. list-table::
    :header-rows: 1
@@ -248,13 +254,9 @@ frame starts with the first-beat flag.
 Register ring
 =============
 
-The ring carries packets of six bytes. A packet is six consecutive cycles with
-``ring_in_valid`` high, and runs of more than six valid bytes carry several
-packets back to back. An idle cycle restarts the byte count, so a packet cut
-by a ring reset is dropped and the next one after an idle cycle is decoded.
-The node's own reset ends three ``ring_clk`` cycles after ``ring_rst_n``
-rises. A packet that starts before then is dropped whole, and every packet
-that starts after an idle cycle from then on is decoded.
+The ring carries packets of six bytes. A packet is six consecutive cycles
+with ``ring_in_valid`` high, and runs of more than six valid bytes carry
+several packets back to back.
 
 .. list-table::
    :header-rows: 1
@@ -270,12 +272,19 @@ that starts after an idle cycle from then on is decoded.
 
 Each node passes every byte on two ``ring_clk`` cycles later, since both the
 ring inputs and the ring outputs are registered at the pins. A node that sees
-a hop count from 1 to 127 passes the count less one. At hop count 0 the packet
-is its own: it carries out the access, replaces byte 0 with ``0x80`` and, for
-a read, replaces bytes 2 to 5 with the register value, captured whole when
-byte 1 arrives. A hop count with bit 7 set passes unchanged. A write takes
-effect after byte 5. A write to a read-only or unused address, and a read of an
-unused address, are answered with the packet's data unchanged.
+a hop count from 1 to 127 passes the count less one, and a hop count with
+bit 7 set passes unchanged. A packet with hop count 0 is addressed to this
+node. The node carries out the access and replaces byte 0 with ``0x80``. For
+a read it also replaces bytes 2 to 5 with the register value, captured whole
+when byte 1 arrives. A write takes effect after byte 5. A write to a
+read-only or unused address, and a read of an unused address, are answered
+with the packet's data unchanged.
+
+An idle cycle restarts the byte count, so a packet cut by a ring reset is
+dropped and the next one after an idle cycle is decoded. The node's own reset
+ends three ``ring_clk`` cycles after ``ring_rst_n`` rises. A packet that
+starts before then is dropped whole, and every packet that starts after an
+idle cycle from then on is decoded.
 
 .. list-table::
    :header-rows: 1
@@ -314,8 +323,9 @@ unused address, are answered with the packet's data unchanged.
 
 Counters stop at their largest value. The status registers are copies of the
 core's figures, renewed after each frame's TLAST, after a core reset, and on
-request after a ring reset. Between these renewals they hold their values, so a drop
-counted after a frame's TLAST shows in ``DROPS`` only after the next TLAST.
+request after a ring reset. Between these renewals they hold their values, so
+a drop counted after a frame's TLAST shows in ``DROPS`` only after the next
+TLAST.
 
 Where requests meet
 ===================
@@ -334,12 +344,12 @@ Where requests meet
      - the pass waits until the output stage has read symbol 511
    * - working configuration
      - a frame start and a ring write to ``CONTROL`` in the same period
-     - the frame uses the configuration received before its start cycle; a
-       word received in that cycle applies from the next frame
+     - the frame uses the configuration received before its start cycle, and
+       a word received in that cycle applies from the next frame
    * - status registers
      - a status reload and a ring read of the same register
-     - the read returns the value held when its byte 1 arrived; the reload
-       shows in the next read
+     - the read returns the value held when its byte 1 arrived, and the
+       reload shows in the next read
    * - path-list table port
      - an incoming word and a list read-out
-     - the read-out goes first; the word waits in a two-word buffer
+     - the read-out goes first, and the word waits in a two-word buffer

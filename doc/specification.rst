@@ -8,8 +8,7 @@ modem test chip, in IHP SG13G2. It takes the time-domain samples of one
 delay-Doppler grid with a 16-point transform along each delay row, runs
 message-passing detection against a list of up to four resolvable paths, and
 sends two 6-bit LLRs per symbol to the LDPC decoder. Ports, word formats and
-registers are in :doc:`interface`. This document gives the function, the
-arithmetic to the bit, the frame flow, clocking and resets.
+registers are given in the interface document.
 
 The block is one flat level. The size parameter ``EDGE_LANES`` is 2, which
 gives one observation lane and one variable lane per Doppler half.
@@ -42,10 +41,10 @@ with the phase index
    \theta_p = k_p (l - l_p) - 32\, k_s\, [l < l_p] \pmod{512}
 
 where ``ks = (k - kp) mod 16`` is the Doppler index of the symbol. The second
-term is the slot shift of samples that wrap into the previous time slot. We
-use this relation in the RTL, in the reference model and in the test frame
-generator, and the generator is also checked against a direct time-domain
-channel (see the model's self-test).
+term is the slot shift of samples that wrap into the previous time slot. The
+RTL, the reference model and the test frame generator all use this relation.
+The model's self-test also checks the generator against a direct time-domain
+channel.
 
 Number formats
 --------------
@@ -58,7 +57,7 @@ Number formats
      - Scale
    * - Sample I and Q
      - 12-bit two's complement, sign-extended to 16 bits on the bus
-     - time-domain units; the nominal QPSK amplitude is 256 per component
+     - time-domain units, nominal QPSK amplitude 256 per component
    * - Transform output ``y`` (I, Q)
      - 16-bit two's complement, saturated
      - symbol point ``S (±1 ± j)`` with ``S = 1024``
@@ -229,9 +228,10 @@ uses the uniform prior. Both passes take 2048 / ``EDGE_LANES`` cycles
 whatever the number of paths, since unused slots carry zero gain and add
 exactly zero.
 
-Lane ``h`` works on Doppler half ``h``: cell or symbol ``(l, 8h + kk)``,
-with ``kk`` in 0..7 and ``l`` in 0..31, in the order ``kk`` outer and ``l``
-inner, four cycles each (slots 0 to 3). Bank addresses are
+Lane ``h`` works on the cells or symbols ``(l, 8h + kk)`` of Doppler half
+``h``, with ``kk`` in 0..7 and ``l`` in 0..31. It takes them with ``kk`` as
+the outer and ``l`` as the inner loop, four cycles each (slots 0 to 3).
+Bank addresses are
 ``{kk[2:0], l[4:0]}``. For any path the two lanes' partners lie 8 Doppler
 bins apart, so they always sit in different banks at the same address and a
 2x2 switch serves both lanes every cycle. The lanes take alternate cycles on
@@ -244,8 +244,9 @@ pipeline before the next pass starts, because the variable pass reads what
 the observation pass wrote and the next observation pass reads what the
 variable pass wrote. Each pass is counted as 1024 cycles plus its fill.
 
-Frame budget with two lanes: 8 iterations x 2 passes x (1024 + fill) plus at
-most 100 cycles of frame start, against 17,500 cycles between frames.
+With two lanes a frame takes 8 iterations x 2 passes x (1024 + fill) cycles
+plus at most 100 cycles of frame start. The budget is 17,500 cycles between
+frames.
 
 Frame flow
 ==========
@@ -271,9 +272,9 @@ path table. With the head list number ``L`` and the frame number ``F``:
 With the table empty the frame waits for its list. Frames start detection in
 arrival order. The buffer is freed after the frame's last observation pass.
 The final beliefs are then read by the output stage, which sends 512 beats
-while detection of the next frame goes on. Detection never writes a belief
-bank of the parity that the output stage has still to read: the pass that
-would do so waits until the output stage has read the last symbol.
+while detection of the next frame goes on. A pass that would write a belief
+bank of the parity that the output stage has still to read waits until the
+output stage has read the last symbol.
 
 The working configuration (iteration count, damping, enable) is copied from
 the last configuration received from the ring at each frame start. A frame
@@ -306,12 +307,13 @@ its reset pin, after the registered copies, so a bit shifted through a reset
 copy never clears a unit.
 
 Both resets must be held low for at least 250 ns with their clocks running
-(28 ``core_clk`` or 5 ``ring_clk`` cycles). That covers the two-stage release
+(28 ``core_clk`` cycles at 9.09 ns, 29 at 8.70 ns, or 5 ``ring_clk``
+cycles). That covers the two-stage release
 in each domain and the three-cycle synchroniser of the slower clock, so that
 a toggle that falls with a reset is seen by the other side before the reset
-ends. While a reset is low, no port of its domain accepts a transfer:
-``s_axis_sample_tready``, ``path_list_ready`` and ``m_axis_llr_tvalid`` are 0
-during a core reset, and ``ring_out_valid`` is 0 during a ring reset.
+ends. While a reset is low, no port of its domain accepts a transfer.
+During a core reset ``s_axis_sample_tready``, ``path_list_ready`` and
+``m_axis_llr_tvalid`` are 0, and during a ring reset ``ring_out_valid`` is 0.
 
 A core reset alone
 ------------------
@@ -347,9 +349,9 @@ reset, so a reset of one side alone never changes a word while the other side
 loads it. A receiver leaving reset copies its last-seen toggle from its
 synchroniser during its first three cycles without taking a word, then
 toggles its request line once. A sender publishes once on leaving reset and
-again on every request. After each publish the sender holds its word for at least
-two cycles of its own clock before it loads another, so a word is never
-changed while the receiver's synchroniser is still passing its toggle.
+again on every request. After each publish the sender holds its word for at
+least two cycles of its own clock before it loads another, so a word is
+never changed while the receiver's synchroniser is still passing its toggle.
 
 Clock gating and scan
 ---------------------
@@ -382,7 +384,7 @@ about three times that, and the counts below are measured, not estimated.
      - 90,897 logic cells, 115,281 placed cells
      - sign-off figures ``logic_cells`` and ``placed_cells``
    * - Fifth base
-     - see ``runs/fifth_base.rst``
+     - see the run record Fifth base
      - sign-off of the fifth base
 
 The frozen netlist counts more cells than the first synthesis because the
@@ -393,16 +395,16 @@ variance product, two reciprocal scalings, four normalisation products and
 the damping, and each of these is a multiplier of its own because the lane
 takes one edge per cycle.
 
-Two lanes are kept for two reasons. The first is the frame budget. One lane
-takes about 33,200 core cycles for a frame of eight iterations against the
-budget of 17,500, and two take 16,597 (bench, run ``test=workload``). The
-second is where the lanes sit. Each lane reads and writes the banks of one
-Doppler half. The half-0 banks lie in the west third of the strip (x from 10
-to 1,217 um) and the half-1 banks in the east third (x from 2,502 to
-3,709 um). A single lane would sit near the middle at x of about 1,860 um
-and reach banks 1,450 um away on average and up to 1,850 um at the far
-ends, twice the distance that each of the two lanes has to its own banks
-now. Neither padding nor cutting the design is an option, so the
+Two lanes are kept for two reasons. The first is the frame budget (section
+"Detection schedule"). One lane takes about 33,200 core cycles for a frame
+of eight iterations, and two take 16,597 (bench, run ``test=workload``).
+The second is where the lanes sit. Each lane reads and writes the banks of
+one Doppler half. The half-0 banks lie in the west third of the strip (x
+from 10 to 1,217 um) and the half-1 banks in the east third (x from 2,502
+to 3,709 um). A single lane would sit near the middle at x of about
+1,860 um. It would reach banks 1,450 um away on average and up to 1,850 um
+at the far ends, twice the distance that each of the two lanes has to its
+own banks now. Neither padding nor cutting the design is an option, so the
 specification's size is corrected to the measured figures. The locked
 ceiling of 140,000 cells holds them.
 
@@ -412,24 +414,25 @@ Floorplan
 The block is a 4:1 strip with a fixed outline. The core is 3,699.36 by
 926.10 um (die 3,719.52 by 948.78 um, 3.53 mm2), the size at which the frozen
 netlist with its scan flops and the 594,244 um2 of the nine macros filled it
-to 53%. A later netlist keeps this outline, and the floorplan script reports
-the utilisation that it gives. The frozen netlist starts at 52.9% and is
-placed at 57.6% (``scripts/check_floorplan.py``).
-The two macro rows lie along the long edges with
-their pin edges facing the central band, the north row in R0 and the south
-row in MX. From west to east the north row holds ``u_obs_bank0``,
+to 53%. A later netlist keeps this outline, and the floorplan script
+(``scripts/check_floorplan.py``) reports the utilisation that it gives. The
+frozen netlist starts at 52.9% and is placed at 57.6%.
+
+The two macro rows lie along the long edges with their pin edges facing the
+central band, the north row in R0 and the south row in MX. From west to east
+the north row holds ``u_obs_bank0``,
 ``u_belief_p0_h0``, a gap for the output stage and the LLR pins,
 ``u_belief_p0_h1`` and ``u_obs_bank1``. The south row holds ``u_path_mem``,
 ``u_belief_p1_h0``, ``u_frame_buf0``, a gap for the frame writer, the
 transform and the sample and path-list pins, ``u_frame_buf1`` and
 ``u_belief_p1_h1``.
 
-The south row is the longer, at 2,451 um of macros. With its three joints of
-at least 5 um and a gap of at least 300 um, the rows need a core of at least
-2,785 um. The fixed core is wider than that, so each gap is about 1,100 um
-wide. Every joint keeps 5 um, the sides that face a gap
-keep 10 um, and each pin edge keeps a 30 um halo. The macros block Metal1 to
-Metal4, so signals cross a row only in its gap.
+Every joint between macros keeps 5 um, the sides that face a gap keep
+10 um, and each pin edge keeps a 30 um halo. The south row is the longer, at
+2,451 um of macros. With its three joints and a gap of at least 300 um, the
+rows need a core of at least 2,785 um. The fixed core is wider than that, so
+each gap is about 1,100 um wide. The macros block Metal1 to Metal4, so
+signals cross a row only in its gap.
 
 Lane 0 sits in the west half of the band between the banks of Doppler half 0,
 and lane 1 in the east half. The sequencer and the bank switch sit near the
@@ -445,29 +448,29 @@ hang on the same branch, so the 6.4 ns read of the 512x32 macros and the 5.2
 ns read of the others keep their slack. The four clock gates sit at the roots
 of their units' branches.
 
-At 8.70 ns the SRAM read leaves about 1.1 ns of the period for the capture
-flop's setup, the uncertainty and skew between the macro's clock pin and its
+At 8.70 ns the 512x32 read with the 5% late derate (6.72 ns) and the setup
+uncertainty (0.273 ns) leave about 1.7 ns for the load enable's gates, the
+capture flop's setup and the skew between the macro's clock pin and its
 capture flops. The flops are placed at the pin edge, and the skew between
-them is held under 0.2 ns.
+them is held to the target in the table below.
 
-After the tree is built, no clock net drives more than eight loads, which is
-the library's fanout limit, and no register hangs more than 300 um from the
+After the tree is built, no clock net drives more than eight loads (the
+library's fanout limit), and no register hangs more than 300 um from the
 buffer that clocks it. Nets with more loads are split into groups of eight
 along the strip, and far registers get a buffer of their own beside them.
 The ring reset synchroniser is the case that needs it. It sits in the middle
 of the strip, between its pin at the west end and the ring node at the east
 end, and the tree builder clocked it from a leaf 1,200 um away.
 
-Clock nets are routed on Metal4 and Metal5, and the tree builder and every
+Clock nets are routed on Metal4 and Metal5. The tree builder and every
 later estimate use those layers' resistance, about a quarter of the lower
-layers'. Estimated as the platform's average wire, the first trees came out
-with 3.80 ns of insertion delay on ``core_clk``, and 5% of derate on the
-part of the tree that a launch and a capture flop do not share then took a
-large share of the period.
+layers'. The first trees, estimated as the platform's average wire, came out
+with 3.80 ns of insertion delay on ``core_clk``. The 5% derate on the part
+of the tree that a launch and a capture flop do not share then took a large
+share of the period.
 
-The targets for the trees, at the slow corner with placement parasitics,
-are as follows. The clock-tree stage reports each of them in
-``reports/clock_tree.txt``.
+The targets below hold at the slow corner with placement parasitics. The
+clock-tree stage reports each of them in ``reports/clock_tree.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -498,18 +501,19 @@ Useful skew
 -----------
 
 The variance product (``remaining`` in each variable lane) is the longest
-stage of the block. Placed at 8.70 ns with ideal clocks it misses by 0.83
-ns, and no synthesis option that we tried shortens it (``runs/fifth_base.rst``).
-The normalisation stage that starts from ``remaining`` has about 1.9 ns to
-spare, so its capture flops are clocked later. After the tree is built, the
-``remaining`` flops on each leaf net move to a branch of their own, a
-``sg13g2_buf_4`` behind five ``sg13g2_dlygate4sd1_1`` delay cells, which
-clocks them about 1.1 ns later at the slow corner. The ``variance_negated``
-flops that feed the product get the buffer and one delay cell, about
-0.35 ns. The stage stops if a branch moves its flops by less than 1.0 ns
-and 0.15 ns respectively. The branches are built once, before timing
-repair, so every later repair and hold fix sees them. Hold into the late
-flops is met by the product's own depth.
+stage of the block. Placed at 8.70 ns with ideal clocks it misses setup, and
+no synthesis option that we tried shortens it (section "RTL freeze"). The
+normalisation stage that starts from ``remaining`` has about 1.9 ns to
+spare, so its capture flops are clocked later.
+
+After the tree is built, the ``remaining`` flops on each leaf net move to a
+branch of their own. The branch is an ``sg13g2_buf_4`` behind five
+``sg13g2_dlygate4sd1_1`` delay cells and clocks them about 1.1 ns later at
+the slow corner. The ``variance_negated`` flops that feed the product get
+the buffer and one delay cell, about 0.35 ns. The stage stops if a branch
+moves its flops by less than 1.0 ns and 0.15 ns respectively. The branches
+are built once, before timing repair, so every later repair and hold fix
+sees them. Hold into the late flops is met by the product's own depth.
 
 Power
 =====
@@ -558,68 +562,81 @@ its own:
      - fill, checks, extraction, GDS and layout pictures
 
 The base is signed off at 9.09 ns, but every stage from placement to
-``postroute`` times it at 8.70 ns (``FLOW_PERIOD`` in the Makefile), so
-that placement, the tree and both repairs leave room for the 115 MHz
+``postroute`` times it at 8.70 ns (``FLOW_PERIOD`` in the Makefile).
+Placement, the tree and both repairs then leave room for the 115 MHz
 revision, which may only be an ECO. The ``final`` stage, the views and
 sign-off use each revision's own period.
 
 Sign-off extracts once with the kit's OpenRCX rules and takes the
 capacitance 12% up at the slow corner and 12% down at the fast one. The
 flow's placement and routing estimates, and its own extraction, follow the
-same rule, with sign-off's cut resistances. Before this was done the flow
-reported -0.12 ns of setup where sign-off found -0.62 ns on the same layout.
+same rule, with sign-off's cut resistances. Without it the flow reported
+-0.12 ns of setup where sign-off found -0.62 ns on the same layout.
 
 The repairs before routing work on estimates, and the routed nets come out
 longer, so the ``postroute`` stage repairs in rounds on extracted parasitics.
-Each round extracts the routed database in a session of its own (extraction
-drops the router's patches from the database it runs on), repairs slew,
-capacitance, setup and hold on those parasitics, and reroutes only the nets
-whose pins or cells changed. Unchanged cells are locked while the new ones
-are legalised. A rerouted net can come out up to 0.2 ns slower than the
-repair estimated, so the next round starts from a new extraction. The
-resizer judges a net's slew and load by its own global-route estimate,
-which can lie under the extracted figure on long nets (an ``sg13g2_buf_1``
-driving 350 um into an SRAM data pin read 0.695 ns against a 0.595 ns
-limit on the fifth base). Each round therefore first gives the driver of a
-net that the extraction finds over its slew or capacitance limit a
-stronger twin in its own place (``sg13g2_buf_1`` and ``_2`` to ``_4``,
-``_4`` to ``_8``, a scan register to its ``_2`` size). The rounds stop
-when nothing is left to repair, or after the third once only setup misses
-at 8.70 ns remain, which are left to the 115 MHz ECO, and after four at
-most.
+Each round extracts the routed database in a session of its own, because
+extraction drops the router's patches from the database it runs on. It
+repairs slew, capacitance, setup and hold on those parasitics and reroutes
+only the nets whose pins or cells changed. Unchanged cells are locked while
+the new ones are legalised. A rerouted net can come out up to 0.2 ns slower
+than the repair estimated, so the next round starts from a new extraction.
+
+The resizer judges a net's slew and load by its own global-route estimate,
+which can lie under the extracted figure on long nets. On the fifth base an
+``sg13g2_buf_1`` driving 350 um into an SRAM data pin read 0.695 ns against
+a 0.595 ns limit. Each round therefore first gives the driver of a net that
+the extraction finds over its slew or capacitance limit a stronger twin in
+its own place (``sg13g2_buf_1`` and ``_2`` to ``_4``, ``_4`` to ``_8``, a
+scan register to its ``_2`` size). The rounds stop when nothing is left to
+repair, or after the third once only setup misses at 8.70 ns remain (these
+are left to the 115 MHz ECO), and after four at most.
 
 The placer puts the cells between an SRAM output and its capture flop where
 their other connections pull them, up to 1,000 um from the pin. The
-``place`` stage therefore stacks them at the pin's x, a row apart, just
-clear of the 30 um pin halo, so each macro output drives about 35 um of
-wire.
+``place`` stage therefore stacks them at the pin's x, a row apart and just
+clear of the pin halo. Each macro output then drives about 35 um of wire.
 
 RTL freeze
 ==========
 
-The first full passes to GDS called for one RTL change. In the second base
-every setup miss was in the variable lane's stage 7 (-0.23 ns at 9.09 ns on
-18 endpoints, sign-off and flow alike), and the flow's timing of the first
-base read about -0.56 ns there at 8.70 ns, which an ECO that only resizes
-and buffers cannot recover. Commit b808c17 rewrites stage 7 with the same
-cycle count and the same results. Its layout, the fourth base, passed the
-whole sign-off at 110 MHz, and the RTL is frozen at commit b808c17. From
-here an RTL change needs a reason from a report, a review or a failing
-test, and a change for the 115 MHz revision is a patch in ``eco/``, so that
-``make`` still rebuilds the frozen base.
+The RTL is frozen at commit b808c17, which rewrites the variable lane's
+stage 7 with the same cycle count and the same results. In the second base
+every setup miss was in that stage (-0.23 ns at 9.09 ns on 18 endpoints,
+sign-off and flow alike). The flow's timing of the first base read about
+-0.56 ns there at 8.70 ns, which an ECO that only resizes and buffers cannot
+recover. The layout of the rewritten RTL, the fourth base, passed the whole
+sign-off at 110 MHz. After the freeze an RTL change needs a reason from a
+report, a review or a failing test. A change for the 115 MHz revision is a
+patch in ``eco/``, so that ``make`` still rebuilds the frozen base.
 
-The raise to 115 MHz was then built into the base (the fifth base, which
-replaces the fourth). Synthesis was tried first. Placed at 8.70 ns with
-ideal clocks, the frozen netlist as mapped for area reads -0.83 ns, and
-each variant that maps for delay reads worse: ABC's delay script -2.64 ns,
-Booth multipliers -1.88 ns, parallel-prefix adders -1.21 to -1.36 ns, both
-delay options together -2.71 ns. The delay-mapped netlists are up to 13%
-larger, and the extra buffering on the lanes' long nets costs more than
-the faster cells gain. The RTL was not cut again either. The edge
-pipeline is already at its limit of 16 cycles from belief read to write,
-so the variance product cannot get a stage of its own, and the time is
-taken from the stage after it by useful skew instead (section "Useful
-skew").
+The fifth base, which replaces the fourth, builds the raise to 115 MHz into
+the base. Synthesis was tried first. Placed at 8.70 ns with ideal clocks,
+each variant that maps for delay reads worse than the frozen netlist (see
+the run record Fifth base):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Setup slack
+   * - frozen netlist, mapped for area
+     - -0.83 ns
+   * - ABC's delay script
+     - -2.64 ns
+   * - Booth multipliers
+     - -1.88 ns
+   * - parallel-prefix adders
+     - -1.21 to -1.36 ns
+   * - both delay options together
+     - -2.71 ns
+
+The delay-mapped netlists are up to 13% larger, and the extra buffering on
+the lanes' long nets costs more than the faster cells gain. The RTL was not
+cut again either. The edge pipeline is already at its limit (section
+"Detection schedule"), so the variance product cannot get a stage of its
+own. Its time is taken from the stage after it by useful skew instead
+(section "Useful skew").
 
 115 MHz revision
 ================
@@ -627,38 +644,47 @@ skew").
 The 115 MHz revision is made by timing ECO on the routed base database and
 nothing else. ``eco/eco.tcl`` opens the base's ``final.odb``, takes the fill
 out and runs ECO rounds with ``CORE_PERIOD`` set to 8.70 ns, each in an
-OpenROAD session of its own, until a round finds nothing to repair (four
-repair rounds at most, then one that only extracts). A round extracts the
-database as sign-off does and reads up to 50 violating paths into each
-violating endpoint. On them it takes out each buffer whose input net is
-driven by another buffer and has no other load, where driver and loads lie
-within 25 um of half perimeter: such strings, left by the base's setup
-repair, add 0.3 to 0.6 ns to the worst paths. A register that still misses
-setup gets useful skew when the stage after it keeps at least 0.3 ns and
-its inputs keep at least 0.05 ns of hold after the shift: it moves onto a
-branch of its leaf clock net (an ``sg13g2_buf_4`` at the registers and
-``sg13g2_dlygate4sd1_1`` cells ahead of it, named ``eco_skew_*``), about
-0.15 ns plus 0.2 ns a delay cell later at the slow corner. On the fifth
-base these were the lanes' ``metric_1`` and ``metric_2`` registers, whose
-leaf clocked them about 0.25 ns before their launch flops while the stage
-after them had over 2 ns to spare. A buffer that drives a net over its
-slew limit takes the ``sg13g2_buf_4`` size. The round then resizes cells for
-setup and buffers for hold on the extracted parasitics (setup buffering is
-left out: on the routed database the resizer's buffering moves stop on
-global routes that miss pins), locks every cell that kept its master and
-place while the resized and new ones are legalised, and reroutes the nets
-whose pins or cells changed. The base's ``final`` stage then fills, checks
-and streams the result into ``build/flow/eco``. ``runs/eco_rounds.rst``
-records each attempt and round.
+OpenROAD session of its own. The rounds go on until one finds nothing to
+repair, with four repair rounds at most and then one that only extracts.
+The run record 115 MHz ECO rounds records each attempt and round.
+
+A round extracts the database as sign-off does and reads up to 50 violating
+paths into each violating endpoint. On these paths it takes out each buffer
+whose input net is driven by another buffer and has no other load, where
+driver and loads lie within 25 um of half perimeter. Such strings are left
+by the base's setup repair and add 0.3 to 0.6 ns to the worst paths.
+
+A register that still misses setup gets useful skew when the stage after it
+keeps at least 0.3 ns and its inputs keep at least 0.05 ns of hold after the
+shift. The register moves onto a branch of its leaf clock net, with an
+``sg13g2_buf_4`` at the registers and ``sg13g2_dlygate4sd1_1`` cells ahead
+of it (named ``eco_skew_*``). The branch clocks it about 0.15 ns plus 0.2 ns
+a delay cell later at the slow corner. On the fifth base these were lane
+1's ``metric_1`` and ``metric_2`` registers. Their leaf clocked them
+about 0.25 ns before their launch flops, while the stage after them had over
+2 ns to spare.
+
+A buffer that drives a net over its slew limit takes the ``sg13g2_buf_4``
+size. The round then resizes cells for setup and buffers for hold on the
+extracted parasitics. Setup buffering is left out, because on the routed
+database the resizer's buffering moves stop on global routes that miss pins.
+Every cell that kept its master and place is locked while the resized and
+new ones are legalised, and the nets whose pins or cells changed are
+rerouted. The base's ``final`` stage then fills, checks and streams the
+result into ``build/flow/eco``.
 
 The RTL, the netlist's function, the floorplan, macros, pins and power
 grid are those of the base, and so is the clock tree apart from the
-``eco_skew_*`` branches. ``signoff/otfs_demod_eco.toml``
-holds the revision to the same locked limits with ``core_clk`` at 8.70 ns
-and the base's 0.273 ns setup uncertainty. Its ``[frozen]`` table compares
-the result with the base's ``final.odb`` (ports, logic, clock tree, pins,
-pin order and outline, with the ``eco_skew_*`` cells and the lanes' metric
-registers listed as the allowed clock-tree changes), its equivalence check compares the netlist with
-the base's synthesis netlist, and a goal allows at most 3% of the placed
-cells to be added or moved. The included limits bind ``core_clk`` to the
-base's 9.09 ns first, so a second goal holds ``period_ns`` to 8.70 ns.
+``eco_skew_*`` branches. ``signoff/otfs_demod_eco.toml`` holds the revision
+to the same locked limits with ``core_clk`` at 8.70 ns and the base's
+0.273 ns setup uncertainty. Its checks are these:
+
+* The ``[frozen]`` table compares the result with the base's ``final.odb``
+  (ports, logic, clock tree, pins, pin order and outline). The
+  ``eco_skew_*`` cells and the lanes' metric registers are listed as the
+  allowed clock-tree changes.
+* The equivalence check compares the netlist with the base's synthesis
+  netlist.
+* A goal allows at most 3% of the placed cells to be added or moved.
+* The included limits bind ``core_clk`` to the base's 9.09 ns first, so a
+  second goal holds ``period_ns`` to 8.70 ns.
