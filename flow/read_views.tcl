@@ -146,6 +146,7 @@ print("GDS: %d top cell %s, %.2f by %.2f um at (%.2f, %.2f), %d cells, %d layers
     read_verilog $views_dir/read_model_top.v
     link_design read_model_top
     boundary_constraints
+    set_propagated_clock [all_clocks]
     puts $report "Model: Liberty view, port slacks in ns"
     port_slacks
 }

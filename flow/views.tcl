@@ -29,21 +29,35 @@ if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
 }
 
 # Functional mode, with the test pins held low
-read_sdc $project_root/constraints/otfs_demod_func.sdc
+# write_timing_model counts the SDC's boundary driver into every arc, clock
+# arcs too, and set_drive does not take a driving cell off. The SDC is read
+# with set_driving_cell held back, and the driver returns for write_sdc.
+set held_drivers {}
+rename ::set_driving_cell ::views_set_driving_cell
+proc ::set_driving_cell {args} { lappend ::held_drivers $args }
+try {
+    read_sdc $project_root/constraints/otfs_demod_func.sdc
+} finally {
+    rename ::set_driving_cell {}
+    rename ::views_set_driving_cell ::set_driving_cell
+}
+if {[llength $held_drivers] == 0} {
+    error "no set_driving_cell in the functional SDC"
+}
 
 # Parasitics of the final stage's extraction
 file copy -force $build_dir/final_$corner.spef $views_dir/otfs_demod_$corner.spef
 read_spef $views_dir/otfs_demod_$corner.spef
 
 # Timing model
-# The boundary driver of the SDC would be counted into every arc of the
-# model, clock pins too, so the inputs are taken as ideal here.
-set_drive 0 [all_inputs]
 write_timing_model -library_name otfs_demod_$corner $views_dir/otfs_demod_$corner.lib
 
 # Views that do not depend on the corner
 if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/otfs_demod.lef
     write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views_dir/otfs_demod.v
+    foreach driver $held_drivers {
+        set_driving_cell {*}$driver
+    }
     write_sdc $views_dir/otfs_demod_func.sdc
 }
