@@ -8,11 +8,9 @@ SDC) from the signed-off databases of the ``make signoff`` run at commit
 6222384 (the rebuilt fifth base and its ECO), and read back by
 ``flow/read_views.tcl`` (``make read-views``) in OpenROAD and its OpenSTA,
 at the slow and fast corners. The figures below are the base's. The 115
-MHz revision's read-back gives the same LEF and GDS lines, and every
-difference between its model and its flat netlist equals the base's to
-within 0.001 ns, with setup slacks 0.39 ns smaller at its shorter period.
-The base's figures also equal those of the first build of the fifth base
-(commit b441427) to within 0.003 ns.
+MHz revision's read-back gives the same LEF and GDS lines. Its model was
+compared with its flat netlist only in the first reading below, where
+every difference equalled the base's to within 0.001 ns.
 
 Abstract and layout
 ===================
@@ -43,72 +41,84 @@ compared here.
 
 The same plain budgets (every data input and output timed against its
 clock at the port with zero external delay, outputs into 10 fF, 5% derate)
-were put on the flat netlist with its SPEF and on a wrapper around the
-Liberty model. The worst slack of each port group, in ns, with the model
-minus the flat figure:
+are put on the flat netlist with its SPEF and on a wrapper around the
+Liberty model, and the worst slack of each port group is compared.
+
+First reading, and its two faults
+---------------------------------
+
+The views of the ``make signoff`` run at commit 6222384 differed from the
+flat netlist by -1.96 and +3.54 ns (input and output setup) and +3.77 and
+-2.01 ns (input and output hold) at the slow corner, which we took at the
+time for the clock insertion delay plus an unexplained 1.4 ns. Two faults
+in our own scripts made those figures.
+
+* ``flow/read_views.tcl`` propagated the clocks of the flat reading but
+  left the model's ideal. The model's arcs start at the block's clock pin
+  and contain each register's clock latency, and the model also carries
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (2.279 and
+  3.839 ns on ``core_clk`` at slow). With an ideal clock, OpenSTA takes
+  one of those two limits out of every check, the largest for output setup
+  and input hold and the smallest for the other two. The extra 1.4 to
+  1.7 ns was the tree's spread between them (1.56 ns, from
+  ``u_doppler_transform/product_ic_high[4]`` to lane 1's ``remaining[6]``).
+* ``flow/views.tcl`` meant to take the SDC's ``sg13g2_buf_4`` boundary
+  driver off the inputs with ``set_drive 0``. OpenSTA keeps a driving cell
+  over a drive resistance, so every clock arc of the model was 0.29 ns too
+  large on ``core_clk`` at slow (0.08 ns at fast, 0.39 ns on ``ring_clk``
+  at slow), and the hand-off SDC carried 262 ``set_drive`` lines.
+
+Both scripts were corrected at commit 1d42858. The views session now reads
+the SDC with ``set_driving_cell`` held back and puts the driver back only
+for the hand-off SDC, and the model reading propagates its clocks.
+
+Corrected reading
+-----------------
+
+The corrected scripts were run on the same signed-off base database (views
+at the three corners and the read-back at slow and fast, 4 threads, in a
+scratch folder). Model minus flat, in ns:
 
 .. list-table::
    :header-rows: 1
 
-   * - Port group, slow corner
-     - Setup, flat
-     - Setup, model
-     - Difference
-     - Hold, flat
-     - Hold, model
-     - Difference
+   * - Port group
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
    * - ``s_axis_sample_tdata``
-     - 9.738
-     - 7.783
-     - -1.955
-     - -1.909
-     - 1.863
-     - 3.772
+     - +0.181
+     - +0.123
+     - +0.082
+     - +0.066
    * - ``path_list_data``
-     - 9.412
-     - 7.557
-     - -1.855
-     - -1.662
-     - 2.069
-     - 3.731
-   * - ``m_axis_llr_tdata``
-     - 5.201
-     - 8.738
-     - 3.537
-     - 3.122
-     - 1.117
-     - -2.005
-   * - ``s_axis_sample_tready``
-     - 5.767
-     - 9.300
-     - 3.533
-     - 2.950
-     - 0.948
-     - -2.002
+     - +0.163
+     - +0.156
+     - +0.075
+     - +0.073
+   * - ``m_axis_llr_tready``
+     - +0.267
+     - +0.155
+     - +0.108
+     - +0.069
    * - ``ring_in_data``
-     - 50.021
-     - 48.919
-     - -1.102
-     - -0.892
-     - 1.058
-     - 1.950
-   * - ``ring_out_data``
-     - 48.148
-     - 49.989
-     - 1.841
-     - 1.608
-     - 0.413
-     - -1.195
+     - +0.096
+     - +0.066
+     - +0.048
+     - +0.035
+   * - every output group
+     - 0.000 to +0.001
+     - -0.001 to 0.000
+     - 0.000 to +0.001
+     - -0.001 to 0.000
 
-At the fast corner the same differences are -0.87 and +1.56 ns (setup)
-and +1.67 and -0.95 ns (hold) on the core's inputs and outputs. Most of
-each difference is the clock insertion delay (mean 2.10 ns at slow and
-0.93 ns at fast on ``core_clk``, 1.15 ns at slow on ``ring_clk``). The
-model's arcs count from the registers' mean clock arrival, as the block's
-own SDC and sign-off do, while the flat reading with budgets at the port
-carries the whole tree. The chip must therefore add the block's insertion
-delay to its own clock latency at the block's clock pins when it uses the
-model. The output setup difference at the slow corner (3.54 ns) is about
-1.4 ns larger than the insertion delay, and its cause was not found in
-this session, so the model's output setup figures should not be used for
-budgets before it is understood.
+The outputs now agree to 0.001 ns. The inputs stay optimistic in the model
+by up to 0.27 ns at slow, because ``write_timing_model`` writes nominal
+setup and hold values and the read-back's 5% derate does not reach check
+arcs. Without derate, the flat worst slacks of ``s_axis_sample_tdata``
+(9.919 and -1.786 ns at slow) equal the model's. The chip must therefore
+add about 5% of the input path plus the capture clock latency as margin
+on the model's input checks. With propagated clocks at the chip, nothing
+is added at the block's clock pins, since the arcs already contain the
+block's tree.
