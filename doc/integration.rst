@@ -71,10 +71,19 @@ Views
 Each Liberty model is written in an OpenROAD session of its own, with
 only that corner loaded, because a session with several corners writes
 the slow clock-to-output into the fast model. The boundary driver of the
-SDC is left out of the models, since it would be counted into every arc.
-The kit has SRAM Liberty views at every corner, so no figure rests on a
-typical-only model. ``make read-views`` reads the views back (run record
-Hand-off views read back).
+SDC is left out of the models, since it would be counted into every arc
+(it is held back while the SDC is read, because ``set_drive 0`` does not
+remove a driving cell). The kit has SRAM Liberty views at every corner, so
+no figure rests on a typical-only model. ``make read-views`` reads the
+views back with propagated clocks (run record Hand-off views read back).
+
+Each model's arcs start at the block's clock pin and contain the block's
+own tree, so the chip adds no latency at those pins when it propagates
+its clocks. The output arcs agree with the block's flat timing to
+0.001 ns. The setup and hold values of the input checks are nominal, so
+the chip's 5% derate does not reach them. Those checks read up to 0.27 ns
+optimistic at slow and 0.11 ns at fast against flat timing, and the chip
+should keep that margin on the block's inputs.
 
 Supply
 ======
