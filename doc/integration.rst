@@ -118,6 +118,63 @@ activity and each revision's clock. The drop of the chip's TopMetal2
 rails and pads adds to the block's, so of a 3% share per rail the block
 leaves about 2.9% to the chip.
 
+Density
+=======
+
+The block contains no metal or Activ fill, so the chip's fill must cover
+its whole area on Activ and on Metal1 to TopMetal2. We ran the kit's
+KLayout density rules alone (``run_drc.py --density_only``, 4 threads,
+25 minutes) on the base GDS of the ``make signoff`` run at commit 6222384,
+over the block's outline of 3.53 mm2 with the SRAM macros' own layout
+counted. Every maximum, GatPoly and the slit rules passed. These minimums
+failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Block density
+     - Global minimum
+     - Short over the block
+   * - Activ
+     - 33.7%
+     - 35%
+     - 0.05 mm2
+   * - Metal1
+     - 27.4%
+     - 35%
+     - 0.27 mm2
+   * - Metal2
+     - 13.4%
+     - 35%
+     - 0.76 mm2
+   * - Metal3
+     - 18.7%
+     - 35%
+     - 0.58 mm2
+   * - Metal4
+     - 11.8%
+     - 35%
+     - 0.82 mm2
+   * - Metal5
+     - 16.8%
+     - 35%
+     - 0.64 mm2
+   * - TopMetal1
+     - 10.5%
+     - 25%
+     - 0.51 mm2
+   * - TopMetal2
+     - 0%
+     - 25%
+     - 0.88 mm2
+
+Metal2 to Metal5 are also below the 25% minimum in every one of the 18
+windows of 800 um (down to 4.8% on Metal4). The chip's TopMetal2 rails
+over the block add to its TopMetal2 density. The 115 MHz layout and the
+deck's other rules were not part of this run, and whether fill may go
+over the SRAM macros was not checked.
+
 Clocks and resets
 =================
 
