@@ -171,4 +171,11 @@ macros.
      - not measured
      - 0 (router and KLayout deck, extra rules included)
      - 1,487,500
-
+   * - :doc:`release_build` (``make signoff`` from an empty build folder)
+     - base and ECO to GDS, SIGNOFF PASS on both
+     - -0.38 flow at 8.70 ns after post-route, +0.013 sign-off at 9.09 ns; ECO +0.002 sign-off at 8.70 ns
+     - not recorded
+     - +0.034 sign-off, both revisions
+     - none
+     - 0 (router and KLayout deck, extra rules included)
+     - 1,487,487 (base), 1,487,616 (115 MHz)
