@@ -80,5 +80,7 @@ both revisions, and more hold margin. The floorplan check (43 of 43), the
 four-state simulation, the property check, the scan shift simulation of
 both netlists and the equivalence of both ECO rounds against the frozen
 netlist passed in the same run, and ``make signoff`` exited 0 after 5 hours
-57 minutes. The ``--release`` runs on this build were started after it and
-had not ended at the time of writing.
+57 minutes. ``signoff run ... --release`` on this build then ended in SIGNOFF
+PASS on both configurations (30 checks for the base, 31 for the 115 MHz
+revision, record figures equal), run side by side with ``-j 6`` each in
+about 55 minutes.
