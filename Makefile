@@ -4,6 +4,9 @@ THREADS ?= 8
 VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
+# Address randomisation off: the tree step orders some work by memory
+# address, so without this one input gave different trees from run to run.
+OPENROAD = setarch -R openroad
 # --record on the run that signs off writes runs/signoff.csv
 SIGNOFF_FLAGS ?=
 CONFIG = signoff/otfs_demod.toml
@@ -68,7 +71,7 @@ PICTURE_STAGES = route final
 define stage
 $(eval $(call fingerprint,$(1),$(2) flow/$(1).tcl $(COMMON_INPUTS),threads $(THREADS) period $(FLOW_PERIOD)))
 $(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
-	$(if $(filter $(1),final),$(STAGE_ENV),$(FLOW_ENV)) openroad -exit -no_init -no_splash $(if $(filter $(1),$(PICTURE_STAGES)),-gui) -threads $(THREADS) flow/$(1).tcl \
+	$(if $(filter $(1),final),$(STAGE_ENV),$(FLOW_ENV)) $(OPENROAD) -exit -no_init -no_splash $(if $(filter $(1),$(PICTURE_STAGES)),-gui) -threads $(THREADS) flow/$(1).tcl \
 	    > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 20 $(BUILD)/logs/$(1).log; exit 1; }
 $(1): $(BUILD)/$(1).odb
 endef
@@ -98,12 +101,12 @@ $(eval $(call fingerprint,eco,$(BUILD)/final.odb eco/eco.tcl eco/eco_round.tcl f
 $(ECO)/postroute.odb: $(BUILD)/eco.inputs
 	mkdir -p $(ECO)/logs
 	rm -f $(ECO)/eco_round*
-	$(ECO_ENV) openroad -exit -no_init -no_splash -threads $(THREADS) eco/eco.tcl \
+	$(ECO_ENV) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) eco/eco.tcl \
 	    > $(ECO)/logs/eco.log 2>&1 || { tail -n 20 $(ECO)/logs/eco.log; exit 1; }
 
 $(eval $(call fingerprint,eco_final,$(ECO)/postroute.odb flow/final.tcl flow/extract.tcl $(COMMON_INPUTS),threads $(THREADS)))
 $(ECO)/final.odb: $(BUILD)/eco_final.inputs
-	$(ECO_ENV) BUILD_DIR=$(ECO) openroad -exit -no_init -no_splash -gui -threads $(THREADS) flow/final.tcl \
+	$(ECO_ENV) BUILD_DIR=$(ECO) $(OPENROAD) -exit -no_init -no_splash -gui -threads $(THREADS) flow/final.tcl \
 	    > $(ECO)/logs/final.log 2>&1 || { tail -n 20 $(ECO)/logs/final.log; exit 1; }
 
 $(ECO)/final.gds: $(ECO)/final.odb
@@ -121,10 +124,10 @@ define views
 $(1)/views/otfs_demod.gds: $(1)/final.gds flow/views.tcl $(COMMON_INPUTS)
 	mkdir -p $(1)/views $(1)/logs
 	for corner in $(VIEW_CORNERS); do \
-	    $(STAGE_ENV) $(2) BUILD_DIR=$(1) CORNER=$$$$corner openroad -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl \
+	    $(STAGE_ENV) $(2) BUILD_DIR=$(1) CORNER=$$$$corner $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl \
 	        > $(1)/logs/views_$$$$corner.log 2>&1 || { tail -n 20 $(1)/logs/views_$$$$corner.log; exit 1; }; \
 	done
-	$(STAGE_ENV) $(2) BUILD_DIR=$(1) CORNER=typical MODE=shift openroad -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl \
+	$(STAGE_ENV) $(2) BUILD_DIR=$(1) CORNER=typical MODE=shift $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl \
 	    > $(1)/logs/views_shift.log 2>&1 || { tail -n 20 $(1)/logs/views_shift.log; exit 1; }
 	cp $(1)/final.gds $$@
 endef
@@ -140,7 +143,7 @@ READ_CORNERS = slow fast
 
 define read_views
 	for corner in $(READ_CORNERS); do for part in flat model; do \
-	    $(STAGE_ENV) $(2) BUILD_DIR=$(1) CORNER=$$corner PART=$$part openroad -exit -no_init -no_splash -threads $(THREADS) flow/read_views.tcl \
+	    $(STAGE_ENV) $(2) BUILD_DIR=$(1) CORNER=$$corner PART=$$part $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/read_views.tcl \
 	        > $(1)/logs/read_$${part}_$$corner.log 2>&1 || { tail -n 20 $(1)/logs/read_$${part}_$$corner.log; exit 1; }; \
 	done; done
 endef
@@ -160,7 +163,7 @@ early: $(BUILD)/place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place.odb --out build/signoff_early
 
 check-floorplan: $(BUILD)/place.odb
-	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(BUILD)/place.odb
+	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py --odb $(BUILD)/place.odb
 
 ci: function property-check place early check-floorplan
 
@@ -185,7 +188,7 @@ signoff:
 	    echo "$$run: exit $$(cat build/$$run.status)"; \
 	    [ "$$(cat build/$$run.status)" = 0 ] || status=1; \
 	done; \
-	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(BUILD)/place.odb || status=1; \
+	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py --odb $(BUILD)/place.odb || status=1; \
 	scripts/four_state_sim.sh || status=1; \
 	scripts/property_check.sh || status=1; \
 	scripts/scan_shift_sim.py --odb $(BUILD)/final.odb --chains $(BUILD)/scan_chains.txt --threads 2 || status=1; \

@@ -41,6 +41,7 @@ proc violations {} {
 
 # Extracted parasitics
 read_extracted $build_dir/$input.odb $build_dir/$input
+allow_input_reference_spread
 report_stage "ECO round $round, extracted"
 set counts [violations]
 utl::report "ECO round $round violations: $counts"
@@ -166,126 +167,6 @@ proc remove_series_buffer {name} {
 # parasitics. Buffering stops on the routed base (RSZ-0074), and the
 # resizer's own buffer removal crashed.
 global_route -start_incremental
-
-# Useful skew at capture
-# A missing capture register moves onto a branch of its leaf clock net (a
-# buffer and delay cells, about 0.15 ns plus 0.2 ns a delay cell at slow and
-# half that at fast). One branch serves one leaf net. Every register on it
-# must keep skew_keep_ns of setup slack in the stage after and skew_hold_ns
-# of hold at both corners at the branch's shift, or it stays on its leaf. A
-# register already behind an ECO branch is not moved again, and the next
-# round's extraction gives the branch's real delay.
-set skew_keep_ns 0.3
-set skew_hold_ns 0.05
-set skew_branch_ns 0.15
-set skew_cell_ns 0.2
-set skew_cells_max 3
-set skew_fast_ratio 0.5
-
-proc worst_slack_through {min_max corner args} {
-    set paths [find_timing_paths -path_delay $min_max -corner $corner {*}$args]
-    if {![llength $paths]} {
-        return 1e9
-    }
-    return [get_property [lindex $paths 0] slack]
-}
-
-proc eco_branch_cell {net loads master name} {
-    global block
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set cell [odb::dbInst_create $block $master $name]
-    set branch [odb::dbNet_create $block ${name}_net]
-    $branch setSigType CLOCK
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $branch
-    }
-    [$cell findITerm A] connect $net
-    [$cell findITerm X] connect $branch
-    $cell setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $cell setPlacementStatus PLACED
-    return $cell
-}
-
-set misses {}
-foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
-                  -group_path_count 1000 -endpoint_path_count 1] {
-    lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-}
-set skew_groups {}
-foreach miss $misses {
-    lassign $miss endpoint slack
-    set flop_name [file dirname $endpoint]
-    if {[file tail $endpoint] ne "D"} continue
-    set cell [sta::find_instance $flop_name]
-    if {$cell eq "NULL" || $cell eq ""} continue
-    set flop [sta::sta_to_db_inst $cell]
-    if {[$flop findITerm SCD] eq "NULL"} continue
-    set clock_net [[$flop findITerm CLK] getNet]
-    set driver [$clock_net getFirstOutput]
-    if {$driver ne "NULL" && [string match eco_skew_* [[$driver getInst] getName]]} continue
-    set cells [expr {max(0, int(ceil((0.05 - $slack - $skew_branch_ns) / $skew_cell_ns)))}]
-    if {$cells > $skew_cells_max} {
-        utl::report [format "ECO skew: %s misses by %.3f ns, more than a branch gives" $flop_name $slack]
-        continue
-    }
-    set shift [expr {$skew_branch_ns + $cells * $skew_cell_ns}]
-    set after [worst_slack_through max slow -through [get_pins $flop_name/Q]]
-    set inputs [get_pins "$flop_name/D $flop_name/SCD"]
-    set hold_slow [worst_slack_through min slow -to $inputs]
-    set hold_fast [worst_slack_through min fast -to $inputs]
-    set allowed [expr {min($after - $skew_keep_ns, $hold_slow - $skew_hold_ns,
-                           ($hold_fast - $skew_hold_ns) / $skew_fast_ratio)}]
-    if {$allowed < $shift} {
-        utl::report [format "ECO skew: %s left alone (miss %.3f, stage after %.3f, hold %.3f slow %.3f fast ns)" \
-            $flop_name $slack $after $hold_slow $hold_fast]
-        continue
-    }
-    set net_name [$clock_net getName]
-    set group [expr {[dict exists $skew_groups $net_name] ? [dict get $skew_groups $net_name] : {0 {}}}]
-    lassign $group group_cells flops
-    dict set skew_groups $net_name [list [expr {max($group_cells, $cells)}] [concat $flops [list [list $flop $allowed]]]]
-    utl::report [format "ECO skew: %s (miss %.3f, stage after %.3f, hold %.3f slow %.3f fast ns) on %s" \
-        $flop_name $slack $after $hold_slow $hold_fast $net_name]
-}
-set skew_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-set skew_delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
-set skew_count 0
-foreach existing [$block getInsts] {
-    if {[regexp {^eco_skew_(\d+)$} [$existing getName] -> number]} {
-        set skew_count [expr {max($skew_count, $number + 1)}]
-    }
-}
-dict for {net_name group} $skew_groups {
-    lassign $group cells candidates
-    set shift [expr {$skew_branch_ns + $cells * $skew_cell_ns}]
-    set flops {}
-    foreach candidate $candidates {
-        lassign $candidate flop allowed
-        if {$allowed < $shift} {
-            utl::report [format "ECO skew: %s left alone (allows %.3f ns, branch gives %.2f)" \
-                [$flop getName] $allowed $shift]
-            continue
-        }
-        lappend flops $flop
-    }
-    set net [$block findNet $net_name]
-    set head [eco_branch_cell $net [lmap flop $flops {$flop findITerm CLK}] $skew_buffer_master eco_skew_$skew_count]
-    incr skew_count
-    for {set cell 0} {$cell < $cells} {incr cell} {
-        set head [eco_branch_cell $net [list [$head findITerm A]] $skew_delay_master eco_skew_$skew_count]
-        incr skew_count
-    }
-    utl::report [format "ECO skew branch on %s: %d registers, %d delay cells, about %.2f ns later" \
-        $net_name [llength $flops] $cells $shift]
-}
-utl::report "ECO round $round: [dict size $skew_groups] useful-skew branches"
 
 set removed 0
 foreach name [data_path_buffers] {

@@ -101,6 +101,22 @@ proc read_extracted {odb_file spef_base} {
     }
 }
 
+# Input hold after extraction
+# The flow reads the SDC with both corners loaded and before parasitics, so
+# its reference register for the port budgets can clock up to 0.055 ns later
+# than sign-off's (run record Hold at the sample inputs). Hold repair on
+# extracted parasitics therefore sees each input's minimum delay 0.06 ns
+# earlier than the SDC gives it.
+set input_reference_spread 0.06
+
+proc allow_input_reference_spread {} {
+    global input_reference_spread
+    set core_inputs [concat $::sample_inputs $::path_inputs [get_ports m_axis_llr_tready] $::scan_core_inputs]
+    set ring_inputs [concat $::ring_inputs [get_ports {scan_in[7]}]]
+    set_input_delay {*}$::core_clock -min [expr {-$input_reference_spread}] $core_inputs
+    set_input_delay {*}$::ring_clock -min [expr {-$input_reference_spread}] $ring_inputs
+}
+
 # Open the database of an earlier stage with its timing set-up
 proc open_stage {name} {
     global build_dir dont_use_cells
@@ -150,6 +166,50 @@ proc capture_cone {pin} {
         set nets [lsort -unique $next]
     }
     return $cone
+}
+
+# Clock branches
+proc load_x {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+# One clock cell between a net and some of its loads, at their centre
+proc insert_clock_cell {net loads master name} {
+    global block
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [load_x $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set cell [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $branch
+    $cell setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+# Mean clock arrival of some flops at one corner, in ns
+proc mean_arrival {flops corner} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach flop $flops {
+        set pin [[sta::find_instance [string map {\\ {}} [$flop getName]]] find_pin CLK]
+        lappend times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]
+    }
+    return [expr {1e9 * [tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
 # Antenna rounds after a detailed route

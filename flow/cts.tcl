@@ -77,38 +77,6 @@ set group_gap [expr {150 * $dbu}]
 set split_master [[ord::get_db] findMaster sg13g2_buf_8]
 set split_count 0
 
-proc load_x {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-    }
-    return [list $x $y]
-}
-
-# One clock cell between a net and some of its loads, at their centre
-proc insert_clock_cell {net loads master name} {
-    global block
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-        lassign [load_x $iterm] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set cell [odb::dbInst_create $block $master $name]
-    set branch [odb::dbNet_create $block ${name}_net]
-    $branch setSigType CLOCK
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $branch
-    }
-    [$cell findITerm A] connect $net
-    [$cell findITerm X] connect $branch
-    $cell setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $cell setPlacementStatus PLACED
-    return $cell
-}
-
 proc add_split_buffer {net loads} {
     global split_master split_count
     insert_clock_cell $net $loads $split_master clock_split_$split_count
@@ -173,16 +141,6 @@ set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
 set skew_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set skew_count 0
 
-proc mean_arrival {flops} {
-    sta::worst_slack_cmd max
-    set times {}
-    foreach flop $flops {
-        set pin [[sta::find_instance [string map {\\ {}} [$flop getName]]] find_pin CLK]
-        lappend times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow]
-    }
-    return [expr {1e9 * [tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
 set skew_groups {}
 foreach lane {0 1} {
     dict for {register plan} $skew_plan {
@@ -202,7 +160,7 @@ foreach lane {0 1} {
 estimate_parasitics -placement
 set skew_start {}
 foreach group $skew_groups {
-    lappend skew_start [mean_arrival [lindex $group 3]]
+    lappend skew_start [mean_arrival [lindex $group 3] slow]
 }
 
 foreach group $skew_groups {
@@ -219,7 +177,7 @@ foreach group $skew_groups {
 estimate_parasitics -placement
 foreach group $skew_groups start $skew_start {
     lassign $group lane register net_name flops cells minimum
-    set shift [expr {[mean_arrival $flops] - $start}]
+    set shift [expr {[mean_arrival $flops slow] - $start}]
     utl::report [format "Useful skew lane %d %s: %d flops on %s, %d delay cells, %.3f ns later" \
         $lane $register [llength $flops] $net_name $cells $shift]
     if {$shift < $minimum} {

@@ -4,8 +4,10 @@ source [file join [file dirname [info script]] common.tcl]
 # Rounds
 # Each round extracts, repairs on those parasitics and reroutes the changed
 # nets, in a session of its own so that no incremental routing state carries
-# over. A fourth round runs only for a hold, slew or capacitance miss.
-set round_limit 4
+# over. The rounds go on until one finds nothing to repair, with four
+# repair rounds at most and then one that only extracts. Setup counts at
+# the flow period, 8.70 ns, so that the 115 MHz revision starts closed.
+set round_limit 5
 set input route
 for {set round 1} {$round <= $round_limit} {incr round} {
     set ::env(ROUND) $round

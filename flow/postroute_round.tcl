@@ -88,16 +88,12 @@ proc strengthen_drivers {check} {
 
 # Extracted parasitics
 read_extracted $build_dir/$input.odb $build_dir/$input
+allow_input_reference_spread
 report_stage "round $round, extracted"
 set counts [violations]
 utl::report "Round $round violations: $counts"
 set status [open $build_dir/postroute_round$round.status w]
-# From the third round on, setup misses at the raised flow period alone
-# start no further round. They are left to the 115 MHz ECO, and a round
-# costs about 20 minutes.
-set electrical [expr {[dict get $counts hold] + [dict get $counts slew] + [dict get $counts capacitance]}]
-if {[tcl::mathop::+ {*}[dict values $counts]] == 0 || $round == $::env(ROUND_LIMIT) ||
-    ($round >= 3 && $electrical == 0)} {
+if {[tcl::mathop::+ {*}[dict values $counts]] == 0 || $round == $::env(ROUND_LIMIT)} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     puts $status [list done $counts]
     close $status

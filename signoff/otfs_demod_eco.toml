@@ -17,8 +17,6 @@ gds = "$flow/eco/final.gds"
 [frozen]
 start = "$flow/final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-except = ["eco_skew_*", "u_detect_engine.g_lane*.u_var_lane.metric_*"]
-reason = "the rounds give the lanes' metric registers useful skew: eco_skew_* are new branch and delay cells on their leaf clock nets, and the registers that miss setup at 8.70 ns move onto them"
 
 # Power at the revision's clock: the workload run with core_clk at 8.70 ns
 [power]
