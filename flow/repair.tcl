@@ -82,8 +82,9 @@ if {[llength $names]} {
 # registers of both lanes, and every other lane register group (one register
 # of one lane) that still misses setup here, are clocked later through a
 # branch of each of their leaf nets: an sg13g2_buf_4 behind
-# sg13g2_dlygate4sd1_1 delay cells. A branch's shift covers its registers'
-# worst miss plus that loss. It is bounded by the setup slack after them and
+# sg13g2_dlygate4sd1_1 delay cells. A leaf whose registers keep less setup
+# slack than that loss gets a branch, and its shift makes up the
+# difference. It is bounded by the setup slack after them and
 # by that of the scan path into them, which hold repair lengthens in the
 # shift mode, and at each register the hold that it takes away must fit in
 # the setup slack that it leaves, since a hold buffer at D delays the long
@@ -188,9 +189,11 @@ foreach register [lsort [dict keys $candidates]] {
             set after [expr {min($after, [worst_slack max slow -through [get_pins $name/Q]])}]
             set scan_setup [expr {min($scan_setup, [worst_slack max slow -to [get_pins $name/SCD]])}]
         }
-        set miss [expr {max(0.0, -$miss)}]
-        set need [expr {$miss + $skew_margin}]
+        set slack $miss
+        set miss [expr {max(0.0, -$slack)}]
+        set need [expr {$skew_margin - $slack}]
         set allowed [expr {min($after, $scan_setup) - $skew_keep}]
+        if {$need <= 0.0} continue
         set cells [expr {max(0, int(ceil(($need - $skew_buffer_ns) / $skew_cell_ns - 1e-6)))}]
         set cells [expr {min($cells, $skew_cells_max)}]
         while {$cells >= 0} {
@@ -198,8 +201,8 @@ foreach register [lsort [dict keys $candidates]] {
             if {$shift <= $allowed && [hold_excess $flop_slacks $shift [expr {$shift * $skew_fast_ratio}]] <= 0.0} break
             incr cells -1
         }
-        set text [format "%s on %s: %d flops, miss %.3f, need %.3f, allowed %.3f ns" \
-            $register $net_name [llength $flops] $miss $need $allowed]
+        set text [format "%s on %s: %d flops, setup slack %.3f, need %.3f, allowed %.3f ns" \
+            $register $net_name [llength $flops] $slack $need $allowed]
         if {$cells < 0} {
             utl::report "Useful skew none possible, $text"
             if {[is_required $register]} {
