@@ -61,9 +61,38 @@ example 530.69 against 536.16 um on ``u_path_mem_clock_regs``) and in the
 number of clock split buffers (16 or 17). So some order in the tree step
 follows memory addresses, and it is not a thread race.
 
-Nothing was changed for the release, because the release build had
-already passed the tree stage. Every stage after ``stitch`` can therefore
-come out slightly different in another build, and each build must be
-signed off on its own. Running OpenROAD under ``setarch -R`` in the
-Makefile would make builds repeat exactly at a fixed thread count. This
-is left for after the release.
+Nothing was changed for release 1.0, because its build had already
+passed the tree stage.
+
+Address randomisation off
+=========================
+
+Since commit 6c315d8 the Makefile runs every OpenROAD call (stages, ECO
+rounds, views and the floorplan check) under ``setarch -R``, and the
+sessions that a stage starts itself inherit it. In a clone at that commit
+we seeded the build folder with the release 1.0 build's stages up to
+``stitch``, with their fingerprints written for the clone, and built the
+tree stage twice through ``make`` at 8 threads, deleting ``cts.odb`` in
+between:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``cts.odb`` (SHA-256, first 8 digits)
+   * - ``make THREADS=8 cts``
+     - ``4d409352``
+   * - ``make THREADS=8 cts`` again, same folder
+     - ``4d409352``, equal byte for byte
+
+The same script and input run outside ``make``, from the main checkout
+into a scratch folder, gave ``b8aba873``. That equals the release 1.0
+build's ``cts.odb``, which was made with randomisation on. So with
+randomisation off the tree step repeats for one checkout and build
+folder, but the layout still follows the process's memory layout, which
+the paths and environment variables shift. We have not found which part
+of the environment decides it. A build therefore repeats exactly when it
+runs again in the same clone and folder with the same environment. When
+``make`` resumes an interrupted build, the stages already built are kept
+and the rest may differ from an uninterrupted run. A build in another
+folder is a different layout and is signed off on its own.
