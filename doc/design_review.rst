@@ -7,7 +7,7 @@ work, from the requirements and the plan alone. Each finding came with a
 failing case. The
 fixes are in the specification, and each finding names the test or run that
 covers it. A second reading of the plan added R-10 to R-12, and the closure
-runs added C-1 to C-7.
+runs added C-1 to C-8.
 
 .. list-table::
    :header-rows: 1
@@ -189,9 +189,25 @@ runs added C-1 to C-7.
        clocked them about 0.25 ns before their launch flops, while the stage
        after them had over 2 ns to spare, and sizing found no move.
      - high
-     - The ECO rounds give such registers useful skew through branch and
-       delay cells on their leaf clock nets, within the setup slack after
-       them and their hold slack. The ``[frozen]`` table lists exactly these
-       cells and registers as allowed clock-tree changes.
-     - Run record 115 MHz ECO rounds and the sign-off of
-       ``signoff/otfs_demod_eco.toml`` (frozen, slack, clocks).
+     - Release 1.0 gave such registers useful skew inside the ECO rounds.
+       From release 1.1 the base's repair stage gives it instead, sized from
+       each leaf's setup slack against the loss to routing and bounded by the
+       stage after, the scan path and hold (C-8).
+     - Repair-stage log of the release 1.1 build (run record Release 1.1
+       build).
+   * - C-8
+     - Release 1.0's 115 MHz revision changes the clock tree, which the late
+       change freezes: the ECO adds ``eco_skew_*`` branches on lane 1's leaf
+       clock nets and moves seven metric registers onto them, and the
+       ``[frozen]`` table lists them as exceptions. A clean rebuild of the
+       release commit failed the base sign-off by 0.24 ns at
+       ``g_lane[1].u_var_lane/metric_2[12]``, after post-route rounds that
+       had left -0.63 ns at 8.70 ns, because the rounds stopped on setup
+       misses at 8.70 ns from the third on.
+     - high
+     - Useful skew for the metric stage moves into the base (C-7), the
+       post-route rounds go on until 8.70 ns closes, the ECO rounds change
+       no clock net, and the ``[frozen]`` table has no exception. OpenROAD
+       runs under ``setarch -R``, so a build repeats in its own folder.
+     - Run records Release 1.1 build and Repeatability of a build, and the
+       ``frozen`` check of ``signoff/otfs_demod_eco.toml``.

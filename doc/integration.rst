@@ -9,9 +9,8 @@ Revisions
 =========
 
 Two revisions are delivered. They share the RTL, netlist function, outline,
-macros, pins and power grid, and the clock tree apart from four short
-useful-skew branches, so either can be dropped into the same place in the
-chip.
+macros, pins, power grid and clock tree, so either can be dropped into the
+same place in the chip.
 
 .. list-table::
    :header-rows: 1
@@ -23,23 +22,22 @@ chip.
    * - Base
      - 110 MHz (9.09 ns)
      - the test chip's first tape-out, while the front end runs at 110 MHz
-     - ``make`` from the frozen RTL (the fifth base)
+    - ``make`` from the frozen RTL (the fifth base)
    * - 115 MHz
      - 115 MHz (8.70 ns)
      - once the front end's sample clock moves to 115 MHz
      - timing ECO rounds on the base's routed database (``make eco``)
 
-The ECO may resize cells, swap pins, add hold buffers, take out series
-buffers and give registers useful skew. On the rebuilt fifth base it
-needed one round. Four branches on leaf clock nets of the variable lanes'
-gated tree (``eco_skew_0`` to ``eco_skew_5``, four ``sg13g2_buf_4`` and two
-``sg13g2_dlygate4sd1_1``) now clock seven ``metric_1`` and ``metric_2``
-registers of lane 1 about 0.15 to 0.35 ns later, and eight cells had their
-pins swapped. No other cell changed. The chip's clock budget for the block
-is unchanged, because those registers are internal. Each round's database is
-proved equivalent to the frozen netlist by ``make eco-equiv``, and the
-delivered database by the ECO sign-off's own ``equiv`` check. The figures of both revisions are in the
-README and in the run records Fifth base and 115 MHz ECO rounds.
+The ECO may resize cells, swap pins, add hold buffers and take out series
+buffers. It changes no clock net. The useful skew that the raise needs in
+the variable lanes is part of the base's tree (specification, section
+"Useful skew"), so the chip's clock budget for the block is the same for
+both revisions. Release 1.0 was different: its ECO added four branches on
+leaf clock nets of lane 1 (``eco_skew_0`` to ``eco_skew_5``) and moved
+metric registers onto them. Each round's database is proved equivalent to
+the frozen netlist by ``make eco-equiv``, and the delivered database by the
+ECO sign-off's own ``equiv`` check. The figures of both revisions are in
+the README and the run records.
 
 Views
 =====
@@ -79,11 +77,14 @@ views back with propagated clocks (run record Hand-off views read back).
 
 Each model's arcs start at the block's clock pin and contain the block's
 own tree, so the chip adds no latency at those pins when it propagates
-its clocks. The output arcs agree with the block's flat timing to
-0.001 ns. The setup and hold values of the input checks are nominal, so
-the chip's 5% derate does not reach them. Those checks read up to 0.27 ns
-optimistic at slow and 0.11 ns at fast against flat timing, and the chip
-should keep that margin on the block's inputs.
+its clocks. The delay arcs are nominal, because the chip derates them
+itself. The setup and hold values of the input checks already carry the
+block's own 5% derate on its internal paths, since a reader's derate does
+not reach a check value. ``write_timing_model`` writes them nominal, so
+``flow/views.tcl`` raises each one by the port's nominal slack less its
+derated slack (up to 0.265 ns at slow). Read back, every port group agrees
+with flat timing within 0.002 ns at slow and fast, in both revisions (run
+record Hand-off views read back).
 
 Supply
 ======

@@ -515,6 +515,33 @@ moves its flops by less than 1.0 ns and 0.15 ns respectively. The branches
 are built once, before timing repair, so every later repair and hold fix
 sees them. Hold into the late flops is met by the product's own depth.
 
+The metric stage (``metric_1`` and ``metric_2``, the sum and difference of
+the lane's two accumulations) reads met after setup repair on placement
+estimates, but lost 0.35 to 0.6 ns on the way to routing in earlier
+builds. After their post-route rounds, release 1.0's base missed 8.70 ns
+there by 0.38 ns and a clean rebuild of it by 0.63 ns, while the stage after
+the metric registers had 1 to 2.7 ns to spare. The repair stage therefore
+gives useful skew a second time, after setup repair and before hold
+repair, to the metric registers of both lanes and to every other lane
+register group (one register of one lane) that still misses setup. Each
+leaf clock net of such a group whose registers keep less than 0.6 ns of
+setup slack gets a branch, an ``sg13g2_buf_4`` behind up to six delay
+cells, that makes up the difference. The shift is bounded as follows:
+
+* The setup slack after the registers, and that of the scan path into
+  them, must keep 0.3 ns. In the shift mode hold repair lengthens the scan
+  path by about the shift.
+* At each register, the hold that the shift takes away at either corner,
+  beyond 0.05 ns, must fit in the setup slack that it leaves, since a hold
+  buffer at ``D`` delays the long paths too. A hold buffer is about half
+  as slow at fast as at slow, so the fast corner's shortfall counts twice.
+
+Each branch is measured at both corners once it is in. A metric branch
+that falls more than one delay cell short of its need, or any branch past
+its bounds, stops the stage. Setup repair then runs again for the stages
+after the moved registers, and hold repair follows. These branches are
+part of the base's tree, so the 115 MHz ECO leaves every clock net alone.
+
 Power
 =====
 
@@ -553,7 +580,8 @@ its own:
      - SRAM branches, both trees, fanout and distance clean-up, useful-skew
        branches
    * - ``repair``
-     - electrical, setup and hold repair with the SDC read after the tree
+     - electrical and setup repair with the SDC read after the tree, useful
+       skew for the raise, setup and hold repair
    * - ``route``
      - SRAM antenna diodes, global route, repair, detailed route, antennas
    * - ``postroute``
@@ -589,8 +617,17 @@ a 0.595 ns limit. Each round therefore first gives the driver of a net that
 the extraction finds over its slew or capacitance limit a stronger twin in
 its own place (``sg13g2_buf_1`` and ``_2`` to ``_4``, ``_4`` to ``_8``, a
 scan register to its ``_2`` size). The rounds stop when nothing is left to
-repair, or after the third once only setup misses at 8.70 ns remain (these
-are left to the 115 MHz ECO), and after four at most.
+repair, after four repair rounds at most and a fifth that only extracts.
+Setup counts at 8.70 ns here, so the base reaches the ECO with the raise
+already closed by the flow's own extraction.
+
+The flow reads the SDC with both corners loaded and before parasitics, so
+its reference register for the port budgets (``at_mean_arrival``) can clock
+up to 0.055 ns later than the one sign-off picks (run record Hold at the
+sample inputs). After each extraction, the post-route and ECO rounds
+therefore set every input's minimum delay 0.06 ns earlier than the SDC, and
+repair hold against that. Sign-off then reads at least the 0.05 ns hold
+margin less that spread at every input.
 
 The placer puts the cells between an SRAM output and its capture flop where
 their other connections pull them, up to 1,000 um from the pin. The
@@ -654,16 +691,6 @@ whose input net is driven by another buffer and has no other load, where
 driver and loads lie within 25 um of half perimeter. Such strings are left
 by the base's setup repair and add 0.3 to 0.6 ns to the worst paths.
 
-A register that still misses setup gets useful skew when the stage after it
-keeps at least 0.3 ns and its inputs keep at least 0.05 ns of hold after the
-shift. The register moves onto a branch of its leaf clock net, with an
-``sg13g2_buf_4`` at the registers and ``sg13g2_dlygate4sd1_1`` cells ahead
-of it (named ``eco_skew_*``). The branch clocks it about 0.15 ns plus 0.2 ns
-a delay cell later at the slow corner. On the fifth base these were lane
-1's ``metric_1`` and ``metric_2`` registers. Their leaf clocked them
-about 0.25 ns before their launch flops, while the stage after them had over
-2 ns to spare.
-
 A buffer that drives a net over its slew limit takes the ``sg13g2_buf_4``
 size. The round then resizes cells for setup and buffers for hold on the
 extracted parasitics. Setup buffering is left out, because on the routed
@@ -673,16 +700,17 @@ new ones are legalised, and the nets whose pins or cells changed are
 rerouted. The base's ``final`` stage then fills, checks and streams the
 result into ``build/flow/eco``.
 
-The RTL, the netlist's function, the floorplan, macros, pins and power
-grid are those of the base, and so is the clock tree apart from the
-``eco_skew_*`` branches. ``signoff/otfs_demod_eco.toml`` holds the revision
+The RTL, the netlist's function, the floorplan, macros, pins, power grid
+and clock tree are those of the base. Release 1.0 gave lane 1's metric
+registers useful skew inside the ECO, which changed the tree. From release
+1.1 that skew is built into the base (section "Useful skew"), and the
+rounds change no clock net. ``signoff/otfs_demod_eco.toml`` holds the revision
 to the same locked limits with ``core_clk`` at 8.70 ns and the base's
 0.273 ns setup uncertainty. Its checks are these:
 
 * The ``[frozen]`` table compares the result with the base's ``final.odb``
-  (ports, logic, clock tree, pins, pin order and outline). The
-  ``eco_skew_*`` cells and the lanes' metric registers are listed as the
-  allowed clock-tree changes.
+  (ports, logic, clock tree, pins, pin order and outline) and allows no
+  exception.
 * The equivalence check compares the netlist with the base's synthesis
   netlist.
 * A goal allows at most 3% of the placed cells to be added or moved.

@@ -122,3 +122,181 @@ add about 5% of the input path plus the capture clock latency as margin
 on the model's input checks. With propagated clocks at the chip, nothing
 is added at the block's clock pins, since the arcs already contain the
 block's tree.
+
+Derate on the input checks
+--------------------------
+
+``write_timing_model`` sets the SDC's timing derate aside while it times
+the block, so the setup and hold values it writes are nominal. A reader
+derates the model's delay arcs but not its check values, because
+OpenSTA's ``set_timing_derate`` leaves cell checks alone unless
+``-cell_check`` is given. The 5% that the block's SDC puts on its own cell
+and net delays therefore never reached the input checks, which read
+optimistic by 5% of the input path plus 5% of the capture clock latency.
+
+``flow/views.tcl`` now corrects each model after writing it. In the same
+session it times every input that has a setup or hold table, from zero
+delay at the port against the table's clock, separately for a rising and
+a falling input, once with the SDC's derate and once without. Each value
+is raised by the nominal slack less the derated slack. The
+clock-to-output and clock tree arcs stay nominal. The recovery values of
+the two resets are raised the same way, timed against the register clock
+as the model times them rather than through the SDC's maximum delay
+(``core_rst_n`` at slow goes from -1.458 to -1.313 ns). The read-back
+does not compare the resets. The session then puts the SDC's input
+delays, derate and exceptions back, and the hand-off SDC, LEF and netlist
+came out equal to the release build's, apart from the SDC's date line.
+
+The step stops the run with an error in these cases.
+
+* An input timed by the SDC has no table in the model, or a table has no
+  path.
+* A table is not scalar or is not a setup or hold check on a rising
+  clock edge, or a value line does not parse.
+* The written values and their nominal slacks do not add up to one
+  figure per clock and side, which would mean that the measurement did
+  not take the model's paths.
+
+We checked the first two on damaged models. With the tables of
+``s_axis_sample_tdata[5]`` deleted after ``write_timing_model``, the
+session stopped with "s_axis_sample_tdata[5] has max paths in the SDC and
+no max table", and with one value written as ``1.0e-3`` it stopped at
+that line. Both exited with code 1.
+
+The corrected script wrote the views of both revisions at the three
+corners from the signed-off databases of the release build at commit
+744987f, 4 threads each, in a scratch folder. ``flow/read_views.tcl`` read
+them back at slow and fast, flat and model. The shift SDC session was not
+run, since the step does not touch it. Each model had 410 setup and hold
+values on 104 inputs raised, by up to 0.265 ns at slow, 0.163 ns at
+typical and 0.107 ns at fast. The figures before the change come from the
+release build's own models, written by ``make views`` at the same commit
+and read back against the same flat readings.
+
+Model minus flat before the change, setup and hold, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Base, slow
+     - Base, fast
+     - 115 MHz, slow
+     - 115 MHz, fast
+   * - ``s_axis_sample_tdata``
+     - +0.176, +0.130
+     - +0.078, +0.061
+     - +0.176, +0.130
+     - +0.078, +0.061
+   * - ``s_axis_sample_tuser``
+     - +0.166, +0.157
+     - +0.075, +0.072
+     - +0.166, +0.157
+     - +0.075, +0.072
+   * - ``s_axis_sample_tlast``
+     - +0.123, +0.121
+     - +0.056, +0.056
+     - +0.123, +0.121
+     - +0.056, +0.056
+   * - ``s_axis_sample_tvalid``
+     - +0.152, +0.151
+     - +0.070, +0.069
+     - +0.152, +0.151
+     - +0.070, +0.069
+   * - ``path_list_data``
+     - +0.186, +0.134
+     - +0.074, +0.074
+     - +0.186, +0.134
+     - +0.074, +0.074
+   * - ``path_list_valid``
+     - +0.185, +0.180
+     - +0.079, +0.077
+     - +0.185, +0.180
+     - +0.079, +0.077
+   * - ``m_axis_llr_tready``
+     - +0.264, +0.154
+     - +0.106, +0.069
+     - +0.264, +0.154
+     - +0.106, +0.069
+   * - ``ring_in_data``
+     - +0.096, +0.065
+     - +0.048, +0.036
+     - +0.096, +0.065
+     - +0.048, +0.036
+   * - ``ring_in_valid``
+     - +0.095, +0.094
+     - +0.048, +0.048
+     - +0.095, +0.094
+     - +0.048, +0.048
+   * - every output group
+     - 0.000 to +0.001, -0.001 to 0.000
+     - 0.000 to +0.002, -0.001 to 0.000
+     - 0.000 to +0.001, -0.001 to 0.000
+     - 0.000 to +0.002, -0.001 to 0.000
+
+Model minus flat after the change, setup and hold, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Base, slow
+     - Base, fast
+     - 115 MHz, slow
+     - 115 MHz, fast
+   * - ``s_axis_sample_tdata``
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - 0.000, 0.000
+   * - ``s_axis_sample_tuser``
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - 0.000, 0.000
+   * - ``s_axis_sample_tlast``
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - 0.000, 0.000
+   * - ``s_axis_sample_tvalid``
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - +0.001, 0.000
+   * - ``path_list_data``
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - 0.000, 0.000
+   * - ``path_list_valid``
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - 0.000, 0.000
+   * - ``m_axis_llr_tready``
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - 0.000, 0.000
+   * - ``ring_in_data``
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - 0.000, 0.000
+   * - ``ring_in_valid``
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - 0.000, 0.000
+   * - every output group
+     - 0.000 to +0.001, -0.001 to 0.000
+     - 0.000 to +0.002, -0.001 to 0.000
+     - 0.000 to +0.001, -0.001 to 0.000
+     - 0.000 to +0.002, -0.001 to 0.000
+
+Every port group of both revisions now agrees with flat timing to
+0.002 ns at slow and fast, and every input group to 0.001 ns. The output
+figures did not change. With these models the chip keeps no margin of its
+own on the block's inputs, and its derate on the model's delay arcs stays
+as it is.
