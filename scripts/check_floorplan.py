@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-# Checks a placed otfs_demod database against its floorplan and scan targets.
-# Runs inside OpenROAD: openroad -python -exit scripts/check_floorplan.py --odb build/flow/place.odb
+# Floorplan and scan check of a placed database, run under openroad -python
 import argparse
 import re
 import sys
@@ -91,8 +90,9 @@ def check_outline(report, block, core, cell_area, macro_area, macro_widths):
     report.check(abs(width / height - ASPECT) <= 0.02 * ASPECT, "outline aspect",
                  f"core {width:.2f} x {height:.2f} um, {width / height:.3f}:1")
 
-    # The floorplan sizes the core from the netlist with scan flops and
-    # records that figure; placement then adds buffers and tie cells.
+    # The floorplan sizes the core from the netlist with scan flops and records
+    # the utilisation it used. Placement then adds buffers and tie cells, so the
+    # placed figure gets its own margin.
     row_limit = max(
         sum(macro_widths[unit] for unit in row if unit != "gap")
         + MIN_JOINT * (len(row) - 3) + 2 * GAP_KEEPOUT + MIN_GAP
@@ -232,6 +232,7 @@ def check_pins(report, block, die, core, macros):
 
 
 def check_layers(report, block, limits):
+    # Limits and flow settings
     routing = limits.get("routing", {})
     report.check(routing.get("top_layer") == SIGNAL_LAYERS[-1], "signal top layer in limits",
                  str(routing.get("top_layer")))
@@ -244,6 +245,7 @@ def check_layers(report, block, limits):
     report.check(flow_top == SIGNAL_LAYERS[-1], "flow signal layers",
                  f"{match.group(1)} to {match.group(2)}" if match else "not found in flow/common.tcl")
 
+    # Supply wires
     supply_layers = set()
     for net in block.getNets():
         if net.getSigType() not in ("POWER", "GROUND"):
@@ -254,6 +256,7 @@ def check_layers(report, block, limits):
                     supply_layers.add(shape.getTechLayer().getName())
     report.check(supply_layers == set(SUPPLY_LAYERS), "supply layers", " ".join(sorted(supply_layers)))
 
+    # Signal wires
     signal_layers = set()
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
@@ -270,6 +273,7 @@ def check_layers(report, block, limits):
     report.check(signal_layers <= set(SIGNAL_LAYERS), "signal wire layers",
                  " ".join(sorted(signal_layers)) if signal_layers else "no signal wires yet")
 
+    # Supply pins
     supply_pins = {}
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
@@ -342,7 +346,7 @@ def check_scan(report, block, cells):
     report.check(flops and not plain, "scan flops",
                  f"{len(flops)} flops, all scan" if not plain else f"{len(plain)} without scan, first {plain[0]}")
 
-    # scan_en reaches the flops through port and repair buffers
+    # Follow scan_en through port and repair buffers
     enable_nets = {block.findBTerm("scan_en").getNet().getName()}
     frontier = list(enable_nets)
     while frontier:

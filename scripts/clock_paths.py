@@ -24,6 +24,7 @@ def parse_paths(text):
         if not capture_pins or not edge:
             raise ValueError("no capture clock pin or edge on the path to " + endpoint.group(1))
         launch = float(clock_pins[0][0]) if clock_pins else None
+        # Capture arrival from its own edge, to compare with launch
         capture = float(capture_pins[-1][0]) - float(edge.group(1))
         paths.append({
             "group": group.group(1),

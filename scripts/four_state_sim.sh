@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Four-state simulation of the otfs_demod RTL in Icarus after reset
-#
-# Usage: scripts/four_state_sim.sh [--rtl DIR] [+run_ns=NS]
+# Four-state simulation of the RTL in Icarus after reset
 set -euo pipefail
 
 project_root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
@@ -19,11 +17,10 @@ srams=(RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
        RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist)
 
 # Elaboration
-# Icarus cannot read the RTL as written (variable indices into packed arrays
-# of packed arrays), so yosys elaborates it with slang and writes it back as
-# processes and expressions. Only proc runs: no optimisation, so every x
-# source stays. The SRAMs and the clock-gate cell are left as black boxes and
-# simulated from the kit's own models.
+# Icarus cannot read variable indices into packed arrays of packed arrays, so
+# yosys reads the RTL with slang and writes it back after proc. We skip
+# optimisation so that every x source stays. The SRAMs and the clock gate stay
+# black boxes here and simulate from the kit's models.
 rtl_files=("$rtl_dir"/*.sv)
 script=$work/elaborate.ys
 {
@@ -41,7 +38,7 @@ script=$work/elaborate.ys
 } > "$script"
 yosys -q -l "$work/elaborate.log" "$script" > /dev/null
 
-# Compilation with the kit's SRAM and cell models
+# Compilation with kit models
 models=()
 for sram in "${srams[@]}"; do
     models+=("$sram_dir/verilog/$sram.v")
@@ -49,9 +46,8 @@ done
 models+=("$sram_dir/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
          "$cell_dir/verilog/sg13g2_stdcell.v" "$cell_dir/verilog/sg13g2_udp.v")
 
-# The kit's cell models make Icarus print a "sorry" for each ifnone path in
-# their specify blocks. Those paths carry no function, so the lines are
-# dropped from the log shown.
+# Drop Icarus's "sorry: ifnone" lines from the log shown. The kit's specify
+# blocks raise one for each ifnone path, and those paths carry no function.
 if ! iverilog -g2012 -DFUNCTIONAL -s four_state_tb -o "$work/four_state.vvp" \
         "$project_root/tb/four_state_tb.sv" "$work/otfs_demod_rtl.v" "${models[@]}" \
         > "$work/compile.log" 2>&1; then
@@ -61,6 +57,7 @@ if ! iverilog -g2012 -DFUNCTIONAL -s four_state_tb -o "$work/four_state.vvp" \
 fi
 
 # Simulation
+# Arguments left after --rtl, such as +run_ns=NS, go to the bench as plusargs.
 status=0
 vvp -n "$work/four_state.vvp" "$@" | tee "$work/simulation.log" || status=$?
 if [[ $status -ne 0 ]] || ! grep -q "^four-state: PASS" "$work/simulation.log"; then

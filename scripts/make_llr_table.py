@@ -8,7 +8,8 @@ import sys
 
 def llr_magnitude(u):
     value = 4.0 * math.log((256 + u) / (256 - u)) + 0.5
-    # A value this close to an integer would make the floor depend on rounding
+    # Stop on a value this close to an integer, where the floor would depend
+    # on floating-point rounding.
     if abs(value - round(value)) < 1e-9:
         sys.exit(f"entry {u} is too close to a rounding boundary")
     return min(31, math.floor(value))

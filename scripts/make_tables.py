@@ -20,11 +20,12 @@ def phase_tables():
 
 
 def quarter_wave():
-    """Cosine over the first quarter, 0..128, from which both full tables follow."""
+    """Cosine over the first quarter wave, entries 0 to 128."""
     cosine, sine = phase_tables()
     quarter = cosine[:129]
 
-    # the RTL rebuilds the full tables by symmetry, so prove it here
+    # Check every angle against the quarter wave, since the RTL rebuilds both
+    # full tables from it by symmetry.
     for theta in range(512):
         quadrant, offset = divmod(theta, 128)
         near = quarter[offset]

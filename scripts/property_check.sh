@@ -29,8 +29,8 @@ if ! cp "$project_root"/rtl/*.sv "$work/rtl/" \
 fi
 
 # Mutants
-# Each edit is checked against the original line, so a stale pattern stops
-# the run instead of quietly checking the clean RTL.
+# Stop when an edit leaves its file unchanged, so that a stale pattern cannot
+# quietly check the clean RTL instead.
 apply_edit() {
     local file=$1 expression=$2
     cp "$file" "$file.orig"
@@ -48,8 +48,8 @@ case $mutant in
             '268s/config_wanted & ~config_loaded &/config_wanted \& 1'"'"'b1 \&/'
         ;;
     12)
-        # The stuck pin sits inside one instance of a shared module, so that
-        # instance gets its own copy of clock_gate with SCE tied high.
+        # Give u_obs_gate its own copy of clock_gate with SCE tied high, since
+        # the stuck pin sits in one instance of a shared module.
         sed -e 's/^module clock_gate (/module clock_gate_sce_stuck (/' \
             -e 's/\.SCE  (test_enable)/.SCE  (1'"'"'b1)/' \
             "$work/rtl/clock_gate.sv" > "$work/rtl/clock_gate_sce_stuck.sv"
@@ -63,11 +63,9 @@ case $mutant in
 esac
 
 # Models
-# Only otfs_demod, detect_engine and the gates are elaborated for the gate
-# checks. The other units are black boxes whose outputs become free inputs
-# (cut points), so a test enable routed through any of them fails the check
-# instead of passing unseen. The SRAM macros are black boxes from their
-# liberty files.
+# The gate checks elaborate only otfs_demod, detect_engine and the gates. The
+# other units are cut to black boxes with free outputs, so a test enable routed
+# through any of them fails the check instead of passing unseen.
 sram_dir=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram
 srams=(RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
        RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist)
@@ -87,14 +85,13 @@ for unit in "${units[@]}"; do
 done
 
 # Proof setup
-# Both clocks and both resets are free inputs (multiclock), which covers every
+# We leave both clocks and both resets free under multiclock, which covers every
 # phase and frequency ratio of ring_clk and core_clk and a reset of either side
-# at any time. Every property is proved by k-induction, and only a PASS of
-# both the base case and the induction counts. The publish checks close in
-# one step, because the sender's loaded flag and the check's past-publish flag
-# take the same value on the same edge. The gate checks are combinational.
-# Depth 40 bounds the base case: mutant 106 needs the ring startup and a
-# request arriving in a publish cycle, found at step 12.
+# at any time. Only a PASS of both the base case and the induction counts.
+# The publish checks close in one induction step, because the sender's loaded
+# flag and the check's past-publish flag take the same value on the same edge.
+# Depth 40 leaves room for mutant 106, whose counterexample needs the ring
+# startup and a request in a publish cycle and shows at step 12.
 write_job() {
     local name=$1 define=$2 top=$3 sources=$4 libs=${5:-} blackboxes=${6:-}
     cat > "$work/$name.sby" <<EOF
@@ -137,8 +134,8 @@ declare -A summary=(
 )
 
 # Proofs
-# sby runs the base case and the induction as two solver processes, so the
-# jobs go one after another to stay within two threads.
+# Run the jobs one after another to stay within two threads, since sby runs
+# the base case and the induction as two solver processes.
 echo "property check on ${mutant:+mutant $mutant, }$work"
 failures=0
 deadline=$((SECONDS + 110))

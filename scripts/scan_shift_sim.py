@@ -36,9 +36,9 @@ def run(command, log):
 
 
 def latest_database(chain_file):
-    # The newest database wins, so a stage run again counts over the stale
-    # databases after it. The chains are written by the stitch stage, so a
-    # database older than the chain list predates the stitching it describes.
+    # Take the newest database, so that a stage run again wins over stale
+    # databases from later stages. Skip any database older than the chain
+    # list, since it predates the stitching the list describes.
     written = chain_file.stat().st_mtime
     databases = [BUILD / f"{stage}.odb" for stage in STAGES]
     databases = [odb for odb in databases if odb.exists() and odb.stat().st_mtime >= written]
@@ -47,9 +47,9 @@ def latest_database(chain_file):
     return max(databases, key=lambda odb: odb.stat().st_mtime)
 
 
-# The stitch stage writes one header a chain, "chain INDEX CLOCK SCAN_IN
+# The stitch stage writes one header per chain, "chain INDEX CLOCK SCAN_IN
 # SCAN_OUT LENGTH", then the chain's flops from scan_in to scan_out. A header
-# may end in "inverted" where scan_out carries the last flop inverted.
+# ends in "inverted" when scan_out carries the last flop inverted.
 def read_chains(path):
     chains = []
     for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -91,8 +91,8 @@ def read_chains(path):
 
 
 def verilog_name(odb_name):
-    # The database escapes brackets in instance names, the netlist writer
-    # does not, and the netlist then holds the name as an escaped identifier.
+    # Strip the backslashes the database puts before brackets and write an
+    # escaped identifier, which is how the netlist writer holds such a name.
     return "\\" + odb_name.replace("\\", "") + " "
 
 
@@ -104,9 +104,9 @@ def write_netlist(odb, netlist, work, threads):
 
 
 def write_cell_models(work):
-    # Cell functions come from Liberty. It gives the clock gate no function,
-    # so that cell has its own model in tb/, and the SRAMs become empty
-    # shells, which no chain passes through.
+    # Cell models come from Liberty, which gives the clock gate no function,
+    # so that cell takes its model from tb/ instead. The SRAMs become empty
+    # shells, which is safe because no chain passes through them.
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
     cells = work / "cells.v"
     srams = work / "srams.v"
@@ -182,8 +182,8 @@ def write_bench(chains, streams, cycles, bench):
         lines.append("  endtask")
         lines.append("")
 
-    # The scan input changes and the checks run on the falling edge, half a
-    # shift period away from the rising edge that moves the chains.
+    # Change the scan input and check on the falling edge, half a shift period
+    # away from the rising edge that moves the chains.
     half = SHIFT_PERIOD_NS // 2
     lines.append("  initial begin")
     lines.append(f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin")
@@ -235,7 +235,7 @@ def check_names(chains, netlist):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--chains", type=Path, default=BUILD / "scan_chains.txt")
-    parser.add_argument("--odb", type=Path, help="database to write the netlist from (default: latest stage)")
+    parser.add_argument("--odb", type=Path, help="database to write the netlist from, by default the newest stage's")
     parser.add_argument("--netlist", type=Path, help="netlist to simulate instead of one written from a database")
     parser.add_argument("--work", type=Path, default=PROJECT_ROOT / "build" / "scan_shift")
     parser.add_argument("--extra", type=int, default=32, help="pattern bits beyond the chain length")
