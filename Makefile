@@ -198,15 +198,21 @@ signoff:
 
 # Each ECO round's database against the frozen netlist, side by side, each
 # into a folder of its own. The delivered database is the last round's and
-# is proved by the ECO sign-off itself.
+# is proved by the ECO sign-off itself. Where the first round finds nothing
+# to repair, no round database exists and the delivered one is the base's.
 eco-equiv: $(ECO)/final.gds
-	status=0; pids=; \
+	shopt -s nullglob; status=0; pids=; \
+	if [ -z "$$(echo $(ECO)/eco_round*.odb)" ]; then \
+	    grep -q '^done {setup 0 hold 0 slew 0 capacitance 0}$$' $(ECO)/eco_round1.status \
+	        || { echo "eco-equiv: no ECO round databases in $(ECO)"; exit 1; }; \
+	    echo "eco-equiv: round 1 found nothing to repair, so only the ECO sign-off's equiv applies"; \
+	    exit 0; \
+	fi; \
 	for odb in $(ECO)/eco_round*.odb; do \
 	    round=$$(basename $$odb .odb); \
 	    $(SIGNOFF) run $(ECO_CONFIG) --only lock,design,equiv -D flow=$(BUILD) -D round=$$round \
 	        --out build/signoff_$$round > build/signoff_$$round.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	[ -n "$$pids" ] || { echo "eco-equiv: no ECO round databases in $(ECO)"; exit 1; }; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for odb in $(ECO)/eco_round*.odb; do \
 	    round=$$(basename $$odb .odb); echo "$$round: $$(grep -E '^(PASS|FAIL|ERROR) +equiv|^SIGNOFF' build/signoff_$$round.log | tr '\n' ' ')"; \
