@@ -110,11 +110,16 @@ global_route -start_incremental
 strengthen_drivers -max_capacitance
 strengthen_drivers -max_slew
 repair_design -slew_margin 10 -cap_margin 10
-# Buffering stops with RSZ-0074 where a global route misses a pin, so
-# the pass then runs again without it.
+# Buffering and buffer removal stop with RSZ-0074 where a global route
+# misses a pin, so the pass then runs again with sizing and pin swaps only,
+# as the ECO rounds do. Should that stop too, the round goes on to hold
+# repair and the next extraction.
 if {[catch {repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 100} message]} {
     utl::warn FLW 61 "Setup repair stopped: $message"
-    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 100 -skip_buffering
+    if {[catch {repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 100 \
+                    -skip_buffering -skip_buffer_removal -skip_gate_cloning} message]} {
+        utl::warn FLW 62 "Setup repair by sizing stopped as well: $message"
+    }
 }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 report_stage "round $round, repaired"
