@@ -162,3 +162,58 @@ either 1.1 run. What is left are the variance product (``remaining``) and
 the extraction on these paths (release 1.0: -0.98 ns here, -0.41 ns at the
 first extraction), so the build went on to detailed routing. Global
 routing had no overflow.
+
+Routing and post-route rounds
+=============================
+
+Detailed routing ended with no violation after two antenna rounds. The
+post-route rounds then read, at each extraction with 8.70 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - WNS / TNS (ns)
+     - Setup, hold, slew, capacitance misses
+     - Release 1.0 build
+   * - 1
+     - -0.38 / -5.78
+     - 35, 119, 43, 18
+     - -0.41 / -2.92
+   * - 2
+     - -0.08 / -0.54
+     - 18, 0, 0, 0
+     - -0.23 / -0.91
+   * - 3
+     - -0.07 / -0.70
+     - 17, 0, 0, 0
+     - -0.38 / -1.79, last round
+
+The 119 hold misses of round 1 are mostly at the inputs, where the rounds
+now allow for the 0.06 ns reference spread. In round 3 setup repair
+stopped on a global route that missed a pin, and so did the fallback pass
+without buffering, and the stage ended:
+
+.. code-block:: none
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_detect_engine/u_bank_switch/observation_read_data\[85\]$_DFF_P_/Q' and net 'u_detect_engine/observation_read_data\[85\]' at grid (1868400, 766800): found route to 1 pins, expected 2
+   Error: postroute_round.tcl, 118 RSZ-0074
+
+Release 1.0's build never ran a third repair round, so it did not meet
+this. Since commit fb1e731 the fallback pass sizes and swaps pins only, as
+the ECO rounds do, and a second stop lets the round go on to hold repair
+and the next extraction. The clone was fast-forwarded to that commit,
+and ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` started again in it
+at 01:59 UTC. It resumed at ``postroute`` and keeps every stage up to
+``route``. Earlier, at 00:17 during routing, the clone had been
+fast-forwarded from 1c7f990 to b0489cd. The commits between change the
+Makefile's ``eco-equiv`` target, the view script, documents and script
+comments, none of them an input of a stage.
+
+Still open
+==========
+
+At the time of this record the resumed build is in its post-route
+rounds. The rounds' close of 8.70 ns, the ECO, both sign-offs, the
+views, the project's own scripts and the ``--release`` runs of this build
+are not yet run, and release 1.1 is not signed off.
