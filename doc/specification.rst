@@ -618,6 +618,9 @@ the extraction finds over its slew or capacitance limit a stronger twin in
 its own place (``sg13g2_buf_1`` and ``_2`` to ``_4``, ``_4`` to ``_8``, a
 scan register to its ``_2`` size). The rounds stop when nothing is left to
 repair, after four repair rounds at most and a fifth that only extracts.
+Where the resizer's buffering or buffer removal stops on a global route
+that misses a pin (RSZ-0074), the round's setup pass sizes and swaps pins
+only.
 Setup counts at 8.70 ns here, so the base reaches the ECO with the raise
 already closed by the flow's own extraction.
 

@@ -179,3 +179,19 @@ macros.
      - none
      - 0 (router and KLayout deck, extra rules included)
      - 1,487,487 (base), 1,487,616 (115 MHz)
+   * - :doc:`release_11`, trial of the skew step (clone at 1c7f990, another tree)
+     - global route, stopped there
+     - -0.69 flow at 8.70 ns after the route stage's repair
+     - -56.57
+     - +0.03 flow
+     - none
+     - not routed
+     - not recorded
+   * - :doc:`release_11` (``make signoff`` from an empty build folder, in progress)
+     - post-route round 3, stopped on RSZ-0074 and resumed
+     - -0.78 at global route, -0.07 flow at the third extraction, 8.70 ns
+     - -62.03 at global route, -0.70 at the third extraction
+     - +0.05 flow
+     - none
+     - 0 (router)
+     - not recorded

@@ -166,7 +166,7 @@ routing had no overflow.
 Routing and post-route rounds
 =============================
 
-Detailed routing ended with no violation after two antenna rounds. The
+Detailed routing ended with no violation after one antenna round. The
 post-route rounds then read, at each extraction with 8.70 ns:
 
 .. list-table::
