@@ -8,6 +8,16 @@ the rebuilt fifth base are the revision that is delivered. The rounds on
 the fifth base before its post-route rebuild, and the three attempts on
 the fourth base, stay below as the earlier attempts.
 
+From release 1.1
+=================
+
+Useful skew at capture, below, changed the clock tree, which the late
+change freezes. From commit 6c315d8 the rounds only take out series
+buffers, resize, swap pins and buffer for hold, and the ``[frozen]`` table
+allows no exception. The skew that the metric registers need is given in
+the base's repair stage (run record Release 1.1 build). No ECO round of
+release 1.1 has run yet.
+
 On the rebuilt fifth base, with useful skew at capture
 ======================================================
 
