@@ -22,7 +22,7 @@ same place in the chip.
    * - Base
      - 110 MHz (9.09 ns)
      - the test chip's first tape-out, while the front end runs at 110 MHz
-    - ``make`` from the frozen RTL (the fifth base)
+     - ``make`` from the frozen RTL
    * - 115 MHz
      - 115 MHz (8.70 ns)
      - once the front end's sample clock moves to 115 MHz
