@@ -161,7 +161,12 @@ either 1.1 run. What is left are the variance product (``remaining``) and
 -0.56 to -0.78 ns. The global-route estimate reads about 0.6 ns worse than
 the extraction on these paths (release 1.0: -0.98 ns here, -0.41 ns at the
 first extraction), so the build went on to detailed routing. Global
-routing had no overflow.
+routing had no overflow. The route stage's congestion map of the build
+shows the densest routing over the lanes between the SRAM rows, as in
+release 1.0:
+
+.. image:: release_11_congestion.png
+   :width: 100%
 
 Routing and post-route rounds
 =============================
