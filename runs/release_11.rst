@@ -162,8 +162,8 @@ either 1.1 run. What is left are the variance product (``remaining``) and
 the extraction on these paths (release 1.0: -0.98 ns here, -0.41 ns at the
 first extraction), so the build went on to detailed routing. Global
 routing had no overflow. The route stage's congestion map of the build
-shows the densest routing over the lanes between the SRAM rows, as in
-release 1.0:
+shows the highest use in the centre of the core, between the two SRAM
+rows:
 
 .. image:: release_11_congestion.png
    :width: 100%
