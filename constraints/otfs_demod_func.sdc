@@ -83,13 +83,14 @@ set_output_delay {*}$ring_clock -max [expr {0.40 * $ring_period}] [get_ports {sc
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # Ring and core crossings
-# Configuration and status cross as held words qualified by a toggle through a
+# Configuration and status cross as held words announced by a flag through a
 # two-stage sync_cell. We bound every path between the clocks by one core period
-# so that a word settles before its toggle is seen, and drop hold because the
+# so that a word settles before its flag is seen, and drop hold because the
 # clocks have no phase relation.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Same bound for status words and the request toggle going back to the ring.
+# Same bound for the status word, its flag and the configuration request toggle
+# going back to the ring.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 

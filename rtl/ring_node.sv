@@ -2,7 +2,8 @@
 // The ring part decodes six-byte packets on the fly, one register stage from
 // the input pins to the output pins, and keeps CONTROL and copies of the core
 // status. Configuration goes to the core and status comes back as held words
-// without reset, each qualified by a toggle and renewed on a request toggle.
+// without reset, each announced by a rising flag and renewed on a request
+// toggle.
 module ring_node (
     input  logic        ring_clk,
     input  logic        ring_rst_n,
@@ -31,33 +32,36 @@ module ring_node (
     localparam logic [31:0] BLOCK_ID = 32'h07F5_0001;
     localparam logic [8:0]  CONTROL_DEFAULT = 9'h1C8;
 
-    // Sender spacing between publishes, counted after the toggle. The status
-    // word must stay put until the ring has seen the toggle through its
-    // synchroniser and loaded the word (at most four ring_clk cycles), so the
-    // core waits 32 core_clk cycles (278 ns at 8.70 ns). The core takes the
-    // configuration within a few core_clk cycles, so one ring_clk cycle is enough.
-    localparam int STATUS_HOLDOFF = 32;
-    localparam int CONFIG_HOLDOFF = 1;
+    // Flag phases of each sender, in cycles of its own clock. The flag stays
+    // high for HOLD + 1 cycles after the edge that follows a publish, then low
+    // for at least HOLD + 2 cycles before the next publish loads the word. The
+    // ring needs a status flag of at least one ring_clk period to take it and
+    // loads the word on its third ring_clk edge after the rise, so the core
+    // holds each phase 32 core_clk cycles (278 ns at 8.70 ns). The core takes
+    // the configuration within three core_clk cycles, so two ring_clk cycles
+    // are enough.
+    localparam int STATUS_HOLD = 31;
+    localparam int CONFIG_HOLD = 1;
 
     localparam int STATUS_WIDTH = 88;
 
-    // Crossing toggles and held words
-    logic                    config_toggle;
-    logic                    config_toggle_synced;
+    // Crossing flags, request toggles and held words
+    logic                    config_flag;
+    logic                    config_flag_synced;
     logic [8:0]              config_word;
     logic                    config_request;
     logic                    config_request_synced;
-    logic                    status_toggle;
-    logic                    status_toggle_synced;
+    logic                    status_flag;
+    logic                    status_flag_synced;
     logic [STATUS_WIDTH-1:0] status_word;
     logic                    status_request;
     logic                    status_request_synced;
 
-    sync_cell u_config_toggle_sync (
+    sync_cell u_config_flag_sync (
         .clk      (core_clk),
         .rst_n    (core_rst_n),
-        .data_in  (config_toggle),
-        .data_out (config_toggle_synced)
+        .data_in  (config_flag),
+        .data_out (config_flag_synced)
     );
 
     sync_cell u_config_request_sync (
@@ -67,11 +71,11 @@ module ring_node (
         .data_out (config_request_synced)
     );
 
-    sync_cell u_status_toggle_sync (
+    sync_cell u_status_flag_sync (
         .clk      (ring_clk),
         .rst_n    (ring_rst_n),
-        .data_in  (status_toggle),
-        .data_out (status_toggle_synced)
+        .data_in  (status_flag),
+        .data_out (status_flag_synced)
     );
 
     sync_cell u_status_request_sync (
@@ -256,37 +260,51 @@ module ring_node (
     end
 
     // Configuration sender
+    // A publish loads the held word, and the flag rises on the next edge. A
+    // reset only lowers the flag, and the receiver takes a word on a rising
+    // flag only, so a reset never announces a word. A reset on the load edge
+    // can leave the word torn, but it also clears config_loaded before the
+    // flag can rise, and the next publish replaces the word before its flag.
+    // Neither term of config_publish is raised by a reset, so a reset cannot
+    // start a load either.
     logic       config_wanted;
+    logic       config_ready;
     logic       config_loaded;
-    logic [1:0] config_holdoff;
+    logic [1:0] config_count;
     logic       config_request_seen;
     logic       config_requested;
     logic       config_publish;
     logic [3:0] iterations_decoded;
 
     assign config_requested = ~ring_starting & (config_request_synced != config_request_seen);
-    assign config_publish = config_wanted & ~config_loaded & (config_holdoff == 2'd0);
+    assign config_publish = config_wanted & config_ready;
     assign iterations_decoded = (control[3:0] == 4'd0 || control[3:0] > 4'd8) ? 4'd8 : control[3:0];
 
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             config_request_seen <= 1'b0;
             config_wanted <= 1'b0;
+            config_ready <= 1'b0;
             config_loaded <= 1'b0;
-            config_holdoff <= '0;
-            config_toggle <= 1'b0;
+            config_count <= '0;
+            config_flag <= 1'b0;
         end else begin
             if (ring_starting || config_requested) begin
                 config_request_seen <= config_request_synced;
             end
             config_wanted <= (config_wanted & ~config_publish) | ring_startup_last
                            | config_requested | control_written;
+            config_ready <= ~ring_starting & ~config_publish & ~config_loaded & ~config_flag
+                          & (config_count == 2'd0);
             config_loaded <= config_publish;
             if (config_loaded) begin
-                config_toggle <= ~config_toggle;
-                config_holdoff <= 2'(CONFIG_HOLDOFF);
-            end else if (config_holdoff != 2'd0) begin
-                config_holdoff <= config_holdoff - 2'd1;
+                config_flag <= 1'b1;
+                config_count <= 2'(CONFIG_HOLD);
+            end else if (config_count != 2'd0) begin
+                config_count <= config_count - 2'd1;
+            end else if (config_flag) begin
+                config_flag <= 1'b0;
+                config_count <= 2'(CONFIG_HOLD);
             end
         end
     end
@@ -302,16 +320,14 @@ module ring_node (
     logic status_seen;
     logic status_arrived;
 
-    assign status_arrived = ~ring_starting & (status_toggle_synced != status_seen);
+    assign status_arrived = ~ring_starting & status_flag_synced & ~status_seen;
 
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             status_seen <= 1'b0;
             status_request <= 1'b0;
         end else begin
-            if (ring_starting || status_arrived) begin
-                status_seen <= status_toggle_synced;
-            end
+            status_seen <= status_flag_synced;
             if (ring_startup_last) begin
                 status_request <= ~status_request;
             end
@@ -350,7 +366,7 @@ module ring_node (
     logic config_seen;
     logic config_arrived;
 
-    assign config_arrived = ~core_starting & (config_toggle_synced != config_seen);
+    assign config_arrived = ~core_starting & config_flag_synced & ~config_seen;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -361,9 +377,7 @@ module ring_node (
             config_damping <= CONTROL_DEFAULT[7:4];
             config_iterations <= 4'd8;
         end else begin
-            if (core_starting || config_arrived) begin
-                config_seen <= config_toggle_synced;
-            end
+            config_seen <= config_flag_synced;
             if (core_startup_last) begin
                 config_request <= ~config_request;
             end
@@ -418,35 +432,43 @@ module ring_node (
     end
 
     // Status sender
+    // The same scheme as the configuration sender, with longer flag phases.
     logic       status_wanted;
+    logic       status_ready;
     logic       status_loaded;
-    logic [5:0] status_holdoff;
+    logic [4:0] status_count;
     logic       status_request_seen;
     logic       status_requested;
     logic       status_publish;
 
     assign status_requested = ~core_starting & (status_request_synced != status_request_seen);
-    assign status_publish = status_wanted & ~status_loaded & (status_holdoff == 6'd0);
+    assign status_publish = status_wanted & status_ready;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             status_request_seen <= 1'b0;
             status_wanted <= 1'b0;
+            status_ready <= 1'b0;
             status_loaded <= 1'b0;
-            status_holdoff <= '0;
-            status_toggle <= 1'b0;
+            status_count <= '0;
+            status_flag <= 1'b0;
         end else begin
             if (core_starting || status_requested) begin
                 status_request_seen <= status_request_synced;
             end
             status_wanted <= (status_wanted & ~status_publish) | core_startup_last
                            | status_requested | event_frame_sent;
+            status_ready <= ~core_starting & ~status_publish & ~status_loaded & ~status_flag
+                          & (status_count == 5'd0);
             status_loaded <= status_publish;
             if (status_loaded) begin
-                status_toggle <= ~status_toggle;
-                status_holdoff <= 6'(STATUS_HOLDOFF);
-            end else if (status_holdoff != 6'd0) begin
-                status_holdoff <= status_holdoff - 6'd1;
+                status_flag <= 1'b1;
+                status_count <= 5'(STATUS_HOLD);
+            end else if (status_count != 5'd0) begin
+                status_count <= status_count - 5'd1;
+            end else if (status_flag) begin
+                status_flag <= 1'b0;
+                status_count <= 5'(STATUS_HOLD);
             end
         end
     end

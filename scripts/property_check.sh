@@ -4,10 +4,10 @@ set -u -o pipefail
 
 project_root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 mutant=""
-if (( $# == 2 )) && [[ $1 == --mutant && ($2 == 106 || $2 == 12) ]]; then
+if (( $# == 2 )) && [[ $1 == --mutant && ($2 == 106 || $2 == 12 || $2 == early-flag) ]]; then
     mutant=$2
 elif (( $# != 0 )); then
-    echo "usage: $0 [--mutant 106|12]" >&2
+    echo "usage: $0 [--mutant 106|12|early-flag]" >&2
     exit 2
 fi
 
@@ -46,6 +46,12 @@ case $mutant in
     106)
         apply_edit "$work/rtl/ring_node.sv" \
             '268s/config_wanted & ~config_loaded &/config_wanted \& 1'"'"'b1 \&/'
+        ;;
+    early-flag)
+        # The configuration flag rises on the edge that loads the word, so a
+        # reset on that edge would announce a torn word.
+        apply_edit "$work/rtl/ring_node.sv" \
+            's/^\(\s*\)if (config_loaded) begin$/\1if (config_publish) begin/'
         ;;
     12)
         # Give u_obs_gate its own copy of clock_gate with SCE tied high, since
@@ -119,6 +125,10 @@ gate_sources="$work/rtl/*.sv $work/sg13g2_slgcp_1.sv $work/gate_props.sv"
 
 write_job config_hold CHECK_CONFIG_HOLD ring_node "$crossing_sources"
 write_job status_hold CHECK_STATUS_HOLD ring_node "$crossing_sources"
+write_job config_reset_steady CHECK_CONFIG_RESET_STEADY ring_node "$crossing_sources"
+write_job config_rise_clean CHECK_CONFIG_RISE_CLEAN ring_node "$crossing_sources"
+write_job status_reset_steady CHECK_STATUS_RESET_STEADY ring_node "$crossing_sources"
+write_job status_rise_clean CHECK_STATUS_RISE_CLEAN ring_node "$crossing_sources"
 write_job transform_gate_sce CHECK_TRANSFORM_GATE otfs_demod "$gate_sources" "$gate_libs" "$gate_blackboxes"
 write_job output_gate_sce CHECK_OUTPUT_GATE otfs_demod "$gate_sources" "$gate_libs" "$gate_blackboxes"
 write_job obs_gate_sce CHECK_OBS_GATE otfs_demod "$gate_sources" "$gate_libs" "$gate_blackboxes"
@@ -127,6 +137,10 @@ write_job var_gate_sce CHECK_VAR_GATE otfs_demod "$gate_sources" "$gate_libs" "$
 declare -A summary=(
     [config_hold]="ring_node config word held two ring_clk cycles after a publish"
     [status_hold]="ring_node status word held two core_clk cycles after a publish"
+    [config_reset_steady]="ring_node config flag steady when a reset falls on a word load"
+    [config_rise_clean]="ring_node config flag rises only after a load with no reset since"
+    [status_reset_steady]="ring_node status flag steady when a reset falls on a word load"
+    [status_rise_clean]="ring_node status flag rises only after a load with no reset since"
     [transform_gate_sce]="u_transform_gate SCE equals scan_en"
     [output_gate_sce]="u_output_gate SCE equals scan_en"
     [obs_gate_sce]="u_detect_engine.u_obs_gate SCE equals scan_en"
@@ -139,7 +153,8 @@ declare -A summary=(
 echo "property check on ${mutant:+mutant $mutant, }$work"
 failures=0
 deadline=$((SECONDS + 110))
-for name in config_hold status_hold transform_gate_sce output_gate_sce obs_gate_sce var_gate_sce; do
+for name in config_hold status_hold config_reset_steady config_rise_clean \
+            status_reset_steady status_rise_clean transform_gate_sce output_gate_sce obs_gate_sce var_gate_sce; do
     started=$SECONDS
     left=$((deadline - SECONDS))
     if (( left <= 0 )); then
@@ -167,7 +182,7 @@ for name in config_hold status_hold transform_gate_sce output_gate_sce obs_gate_
 done
 
 if (( failures > 0 )); then
-    echo "property check: FAIL, $failures of 6 properties, logs in $work"
+    echo "property check: FAIL, $failures of 10 properties, logs in $work"
     exit 1
 fi
 echo "property check: PASS, logs in $work"

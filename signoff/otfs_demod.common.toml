@@ -51,13 +51,13 @@ reason = "flops are replaced by scan flops after synthesis and chained after pla
 # Crossings between ring_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.config_toggle", "u_ring_node.config_request", "u_ring_node.status_toggle", "u_ring_node.status_request"]
-reason = "handshake toggles, each into a two-stage sync_cell in the receiving domain"
+from = ["u_ring_node.config_flag", "u_ring_node.config_request", "u_ring_node.status_flag", "u_ring_node.status_request"]
+reason = "handshake flags and request toggles, each into a two-stage sync_cell in the receiving domain"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.config_word", "u_ring_node.status_word"]
-reason = "held words without reset, loaded by the receiver only after the toggle that follows them has passed its sync_cell"
+reason = "held words without reset, loaded by the receiver only after the rising flag that follows them has passed its sync_cell"
 
 # Resets
 [[crossing]]

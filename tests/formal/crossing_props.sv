@@ -1,4 +1,4 @@
-// Publish spacing of the two held-word senders in ring_node
+// Publish spacing and reset safety of the two held-word senders in ring_node
 
 module crossing_props (
     input logic ring_clk,
@@ -6,7 +6,13 @@ module crossing_props (
     input logic core_clk,
     input logic core_rst_n,
     input logic config_publish,
-    input logic status_publish
+    input logic status_publish,
+    input logic config_flag,
+    input logic status_flag,
+    input logic config_ready,
+    input logic status_ready,
+    input logic config_loaded,
+    input logic status_loaded
 );
 
     // Reset from power-on
@@ -57,6 +63,98 @@ module crossing_props (
 
     // A publish loads the word on the next edge, so two publishes in
     // successive cycles would leave a word standing for one cycle only.
+    // A reset on a load edge
+    // Zero-delay logic cannot tear a word. A reset asserted in the setup and
+    // hold window of the edge that loads a held word is therefore modelled by
+    // its nearest zero-delay case: the word loads, and the reset falls before
+    // the next edge of the sender's clock. Each bit of that word may then be
+    // old, new, default or metastable, so its receiver must never be told of
+    // it: the flag must keep its value through that cycle, and a flag may
+    // rise only on the edge after a load with no reset since.
+    // The *_loading flags have no reset, so they still show the load while the
+    // reset is low. The *_clean flags are set by a load and cleared by a reset.
+    logic config_loading = 1'b0;
+    logic config_loaded_before = 1'b0;
+    logic config_flag_before = 1'b0;
+    logic config_clean;
+    logic status_loading = 1'b0;
+    logic status_loaded_before = 1'b0;
+    logic status_flag_before = 1'b0;
+    logic status_clean;
+
+    always_ff @(posedge ring_clk) begin
+        config_loading <= config_publish;
+        config_loaded_before <= config_loading;
+        config_flag_before <= config_flag;
+    end
+
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            config_clean <= 1'b0;
+        end else if (config_publish) begin
+            config_clean <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        status_loading <= status_publish;
+        status_loaded_before <= status_loading;
+        status_flag_before <= status_flag;
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            status_clean <= 1'b0;
+        end else if (status_publish) begin
+            status_clean <= 1'b1;
+        end
+    end
+
+    // Each check is proved by k-induction together with the few facts about
+    // the sender that it rests on, joined into one assertion: a sender that is
+    // ready has its flag low and no load pending, a load pending was made in
+    // the last cycle with no reset since, and a cycle after a load starts
+    // with the flag low.
+    logic config_facts;
+    logic status_facts;
+
+    assign config_facts = (!config_ready || (!config_flag && !config_loaded))
+                        && (!config_loaded || (config_loading && config_clean && !config_ready))
+                        && (!config_loading || (!config_flag && !config_flag_before));
+    assign status_facts = (!status_ready || (!status_flag && !status_loaded))
+                        && (!status_loaded || (status_loading && status_clean && !status_ready))
+                        && (!status_loading || (!status_flag && !status_flag_before));
+
+`ifdef CHECK_CONFIG_RESET_STEADY
+    always_comb begin
+        config_reset_steady: assert (config_facts
+            && (!(config_loading && !ring_rst_n) || config_flag == config_flag_before));
+    end
+`endif
+
+`ifdef CHECK_CONFIG_RISE_CLEAN
+    always_comb begin
+        config_rise_clean: assert (config_facts
+            && (!(config_flag && !config_flag_before)
+                || (config_loaded_before && !config_loading && config_clean)));
+    end
+`endif
+
+`ifdef CHECK_STATUS_RESET_STEADY
+    always_comb begin
+        status_reset_steady: assert (status_facts
+            && (!(status_loading && !core_rst_n) || status_flag == status_flag_before));
+    end
+`endif
+
+`ifdef CHECK_STATUS_RISE_CLEAN
+    always_comb begin
+        status_rise_clean: assert (status_facts
+            && (!(status_flag && !status_flag_before)
+                || (status_loaded_before && !status_loading && status_clean)));
+    end
+`endif
+
 `ifdef CHECK_CONFIG_HOLD
     always_comb begin
         if (config_published) begin
