@@ -7,7 +7,7 @@ work, from the requirements and the plan alone. Each finding came with a
 failing case. The
 fixes are in the specification, and each finding names the test or run that
 covers it. A second reading of the plan added R-10 to R-12, and the closure
-runs added C-1 to C-8.
+runs and the checks after them added C-1 to C-9.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +61,8 @@ runs added C-1 to C-8.
        written value. A ring reset alone clears the ring's last-seen status
        toggle.
      - high
-     - A receiver leaving reset copies its last-seen toggle without taking a
-       word and requests a fresh transfer. A sender publishes once on leaving
+     - A receiver leaving reset ignores the flag for three cycles without
+       taking a word and requests a fresh transfer. A sender publishes once on leaving
        reset. The core starts no frame before a configuration has arrived.
      - Bench runs for each reset alone in mid-traffic and for resets swept
        over every cycle of both transfers.
@@ -70,7 +70,8 @@ runs added C-1 to C-8.
      - The core loads the status word and flips its toggle, then its reset
        clears the word while the ring loads it.
      - medium
-     - Held words have no reset. The toggles follow DR-5.
+     - Held words have no reset, and each is announced by a rising flag
+       (C-9).
      - The reset sweeps above, and the four-state simulation.
    * - DR-7
      - A core reset alone after sample 300. Every later frame is 300 samples
@@ -159,12 +160,12 @@ runs added C-1 to C-8.
      - medium
      - Formal properties of both rules, and the same rules as assertions
        bound into the design in an extra bench (``tb/otfs_demod_props.sv``).
-     - ``scripts/property_check.sh``, which fails on both mutants. The
-       sign-off's mutants check now catches mutant 12 through the bound
-       assertion. It simulates mutants on the flattened netlist, where
-       ``ring_node`` no longer exists, so mutant 106 still survives there.
-       On the RTL with mutant 106 applied, bench run ``config_race`` fails
-       on the assertion.
+     - ``scripts/property_check.sh``, which fails on a mutant of each rule
+       (``double-publish`` and ``12``). It proves that no publish follows
+       in the next cycle of the sender, which is less than either sender's
+       hold (specification, section "Crossings"). The sign-off's mutants
+       check catches mutant 12 through the bound assertion. Its draw for
+       the present RTL holds no mutant of the sender rule.
    * - C-5
      - A new netlist resized the core afresh, so the outline moved between
        bases.
@@ -211,3 +212,20 @@ runs added C-1 to C-8.
        runs under ``setarch -R``, so a build repeats in its own folder.
      - Run records Release 1.1 build and Repeatability of a build, and the
        ``frozen`` check of ``signoff/otfs_demod_eco.toml``.
+   * - C-9
+     - A reset asserted on the edge that loads a held word can leave each
+       bit old, new, default or metastable. The same reset cleared the
+       sender's toggle, which the receiver took as a new word, so a frame
+       could run with a configuration that nobody wrote, and the ring could
+       keep a torn status copy.
+     - high
+     - Each word is announced by a flag that rises on the edge after the
+       load, and the receiver takes a word on a rising flag only. A reset
+       only lowers the flag and cancels a pending load, and neither term of
+       the publish enable is raised by a reset.
+     - Four properties in ``scripts/property_check.sh``: for each sender,
+       the flag keeps its value when a reset falls in the cycle after a
+       load, and it rises only on the edge after a load with no reset
+       since. With the toggle of the earlier RTL in place of the flag, the
+       first gives a counterexample at step 15 (a ``CONTROL`` write, its
+       load, and ``ring_rst_n`` falling before the next edge).

@@ -96,7 +96,8 @@ Ports
      - 1
      - core
      - south
-     - high while the frame writer owns a receiving buffer with room, or is discarding
+     - high while the frame writer owns a receiving buffer with room, or is
+       discarding, with the short gaps given in section Sample stream
    * - ``path_list_data[63:0]``
      - in
      - 64
@@ -175,11 +176,16 @@ reasons given in this section.
 
 A TLAST on an earlier beat ends a malformed frame, which is dropped and
 counted. A frame of 512 beats without TLAST is kept, and the beats up to and
-including the next TLAST are discarded.
+including the next TLAST are discarded. Beats discarded after a core reset,
+or after a frame of 512 beats without TLAST, are not counted.
 
 ``tready`` is 0 during a core reset and while neither frame buffer is free.
 After a core reset it is 1 while the frame writer discards beats up to and
-including the next TLAST.
+including the next TLAST. ``tready`` is also 0 for up to four cycles after a
+frame's 512th beat, while the frame writer takes the next buffer, and in
+every second cycle while a frame's 512th beat is awaited. After the TLAST
+that ends a discard it stays 1 for one more cycle, and a beat taken then
+waits in the frame writer until a buffer is free.
 
 Path lists
 ==========
@@ -219,13 +225,15 @@ slots 0 to 3. Bit 63 marks the header. Unused slots carry zero gain.
      - delay ``lp``, 0..31
 
 Other bits are ignored. The table holds eight lists, and a header starts a
-new list. ``path_list_ready`` is 0 while eight complete lists wait and for a
-few cycles while the table reads a list out for a frame start.
+new list. ``path_list_ready`` falls in the cycle after the eighth list's
+last word is taken, so one more word can be taken, and it waits in the
+two-word buffer. Ready is also 0 for at most 8 cycles for each list read
+out for a frame start.
 
 A list cut short by a header is discarded and counted, and so are path words
 without a header before them and any word after the fourth path word.
 ``path_list_ready`` is 0 during a core reset, and after the reset the table
-discards words until a header arrives.
+discards words until a header arrives, and counts them.
 
 LLR stream
 ==========
@@ -248,7 +256,7 @@ from 0 to 511).
      - LLR of bit ``b0`` (real part)
 
 TLAST is 1 on beat 511. Once ``tvalid`` is high, it and the data hold until
-the beat is taken. A core reset ends a frame without its TLAST, and the next
+the beat is taken. A beat is sent in every cycle in which ``tready`` is high. A core reset ends a frame without its TLAST, and the next
 frame starts with the first-beat flag.
 
 Register ring
@@ -283,8 +291,10 @@ with the packet's data unchanged.
 An idle cycle restarts the byte count, so a packet cut by a ring reset is
 dropped and the next one after an idle cycle is decoded. The node's own reset
 ends three ``ring_clk`` cycles after ``ring_rst_n`` rises. A packet that
-starts before then is dropped whole, and every packet that starts after an
-idle cycle from then on is decoded.
+starts at one of the first three ``ring_clk`` edges after ``ring_rst_n``
+rises may be dropped whole, with the rest of its run up to the next idle
+cycle, and every packet that starts after an idle cycle from the fourth edge
+on is decoded.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +313,8 @@ idle cycle from then on is decoded.
      - ``CONTROL``
      - RW
      - 0x0000_01C8
-     - [8] enable, [7:4] damping ``D``, [3:0] iterations (0 or above 8 means 8)
+     - [8] enable, [7:4] damping ``D``, [3:0] iterations (0 or above 8 means
+       8). Bits [31:9] read as 0 and are ignored on write.
    * - 0x02
      - ``FRAMES``
      - RO
@@ -314,18 +325,21 @@ idle cycle from then on is decoded.
      - RO
      - 0
      - [7:0] frames without a list, [15:8] stale lists, [23:16] malformed
-       frames, [31:24] discarded path-list words
+       frames, [31:24] discarded path-list words, one for each word, so a
+       list cut short after its header and three path words adds 4
    * - 0x04
      - ``SIGNATURE``
      - RO
      - 0
      - CRC-32 of the last frame sent
 
-Counters stop at their largest value. The status registers are copies of the
-core's figures, renewed after each frame's TLAST, after a core reset, and on
-request after a ring reset. Between these renewals they hold their values, so
-a drop counted after a frame's TLAST shows in ``DROPS`` only after the next
-TLAST.
+Counters stop at their largest value. A drop is counted within 16
+``core_clk`` cycles of the beat or word that causes it. The status registers
+are copies of the core's figures, renewed after each frame's TLAST, after a
+core reset, and on request after a ring reset. They are renewed within 16
+``ring_clk`` cycles after a frame's TLAST beat is taken. Between these
+renewals they hold their values, so a drop counted after a frame's TLAST
+shows in ``DROPS`` only after the next TLAST.
 
 Where requests meet
 ===================
@@ -345,7 +359,9 @@ Where requests meet
    * - working configuration
      - a frame start and a ring write to ``CONTROL`` in the same period
      - the frame uses the configuration received before its start cycle, and
-       a word received in that cycle applies from the next frame
+       a word received in that cycle applies from the next frame. A
+       ``CONTROL`` write reaches the core within 9 ``ring_clk`` cycles after
+       its byte 5
    * - status registers
      - a status reload and a ring read of the same register
      - the read returns the value held when its byte 1 arrived, and the

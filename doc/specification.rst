@@ -248,6 +248,10 @@ With two lanes a frame takes 8 iterations x 2 passes x (1024 + fill) cycles
 plus at most 100 cycles of frame start. The budget is 17,500 cycles between
 frames.
 
+The transform takes about 8,960 cycles a frame, so the frame period never
+falls below that whatever the iteration count. A frame's first LLR beat
+follows its last sample by that time plus its detection time.
+
 Frame flow
 ==========
 
@@ -269,8 +273,10 @@ path table. With the head list number ``L`` and the frame number ``F``:
    * - 128..255
      - the frame has no list: it is dropped and counted, and its buffer freed
 
-With the table empty the frame waits for its list. Frames start detection in
-arrival order. The buffer is freed after the frame's last observation pass.
+With the table empty the frame waits for its list. Frames and lists are
+compared only when a frame could start (detection idle, a configuration
+received, enable 1). Until then a frame without a list keeps its buffer, and
+a stale list stays in the table. Frames start detection in arrival order. The buffer is freed after the frame's last observation pass.
 The final beliefs are then read by the output stage, which sends 512 beats
 while detection of the next frame goes on. A pass that would write a belief
 bank of the parity that the output stage has still to read waits until the
@@ -310,8 +316,10 @@ Both resets must be held low for at least 250 ns with their clocks running
 (28 ``core_clk`` cycles at 9.09 ns, 29 at 8.70 ns, or 5 ``ring_clk``
 cycles). That covers the two-stage release
 in each domain and the three-cycle synchroniser of the slower clock, so that
-a toggle that falls with a reset is seen by the other side before the reset
-ends. While a reset is low, no port of its domain accepts a transfer.
+a word whose flag rises as a reset falls is taken by the other side before
+its sender can load another (section Crossings). While a reset is low, no
+port of its domain accepts a transfer. The core ports accept transfers again
+within 6 ``core_clk`` cycles after ``core_rst_n`` rises.
 During a core reset ``s_axis_sample_tready``, ``path_list_ready`` and
 ``m_axis_llr_tvalid`` are 0, and during a ring reset ``ring_out_valid`` is 0.
 
@@ -319,39 +327,53 @@ A core reset alone
 ------------------
 
 * Detection, the transform and the output stage stop. Frame buffers and the
-  path table are emptied, and the status counters return to zero.
+  path table are emptied, and the status counters, the last frame number and
+  the signature return to zero.
 * The frame writer discards samples up to and including the next TLAST, so a
   reset in mid-frame never shifts later frames.
 * The path table discards words until the next word marked as the first of a
   list.
 * An LLR frame that was partly sent is never finished. The next frame's first
   beat carries the first-beat flag, so the decoder drops the partial frame.
-* The core keeps no configuration. It takes its last-seen toggle from the
-  synchroniser, asks the ring for a fresh transfer, and starts no frame until
-  that configuration has arrived. It publishes its status once.
+* The core keeps no configuration. It ignores the configuration flag during
+  its first three cycles, asks the ring for a fresh transfer, and starts no
+  frame until that configuration has arrived. It publishes its status once.
 
 A ring reset alone
 ------------------
 
 * The ring registers return to their defaults and the ring publishes that
   configuration once. The core takes it at its next frame start.
-* The ring asks the core for a fresh status transfer, so a read after the
-  reset returns the core's present figures.
+* The ring asks the core for a fresh status transfer. ``FRAMES``, ``DROPS``
+  and ``SIGNATURE`` read 0 until that transfer has arrived, within 22
+  ``ring_clk`` cycles after ``ring_rst_n`` rises, and from then on they
+  return the core's present figures.
 * A ring packet in flight is lost. The byte counter restarts, and a packet
   that begins after at least one idle cycle is decoded normally.
 
 Crossings
 ---------
 
-Configuration goes to the core and status comes back as held words qualified
-by a toggle, each through a two-stage ``sync_cell``. The held words have no
-reset, so a reset of one side alone never changes a word while the other side
-loads it. A receiver leaving reset copies its last-seen toggle from its
-synchroniser during its first three cycles without taking a word, then
-toggles its request line once. A sender publishes once on leaving reset and
-again on every request. After each publish the sender holds its word for at
-least two cycles of its own clock before it loads another, so a word is
-never changed while the receiver's synchroniser is still passing its toggle.
+Configuration goes to the core and status comes back as held words, each
+announced by a flag through a two-stage ``sync_cell``. A sender loads its
+word on a publish and raises the flag on the next edge, and the receiver
+takes the word when it sees the flag rise. The configuration flag stays high
+for two ``ring_clk`` cycles and then low for at least three before the next
+load. The status flag stays high for 32 ``core_clk`` cycles and then low for
+at least 33.
+
+The core takes a configuration within three ``core_clk`` cycles of its flag.
+The ring takes status on its third ``ring_clk`` edge after the flag rises,
+and the status word stands for 65 ``core_clk`` cycles after that, which
+covers the ring while ``ring_clk`` runs at 5.4 MHz or more.
+
+The held words have no reset, so a reset of one side never changes a word
+while the other side loads it. A reset only lowers a flag, so it never
+announces a word. A reset on the edge that loads a word can leave that word
+torn, but the same reset cancels its flag, and the next publish replaces the
+word before its flag rises. A receiver leaving reset ignores the flag during
+its first three cycles and then toggles its request line once. A sender
+publishes once on leaving reset and again on every request.
 
 Clock gating and scan
 ---------------------

@@ -4,10 +4,10 @@ set -u -o pipefail
 
 project_root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 mutant=""
-if (( $# == 2 )) && [[ $1 == --mutant && ($2 == 106 || $2 == 12 || $2 == early-flag) ]]; then
+if (( $# == 2 )) && [[ $1 == --mutant && ($2 == double-publish || $2 == early-flag || $2 == 12) ]]; then
     mutant=$2
 elif (( $# != 0 )); then
-    echo "usage: $0 [--mutant 106|12|early-flag]" >&2
+    echo "usage: $0 [--mutant double-publish|early-flag|12]" >&2
     exit 2
 fi
 
@@ -43,9 +43,11 @@ apply_edit() {
 }
 
 case $mutant in
-    106)
+    double-publish)
+        # The configuration sender may publish again in the cycle after a
+        # publish, so a word would stand for one cycle only.
         apply_edit "$work/rtl/ring_node.sv" \
-            '268s/config_wanted & ~config_loaded &/config_wanted \& 1'"'"'b1 \&/'
+            's/^\(\s*assign config_publish = config_wanted & \)config_ready;/\1(config_ready | config_loaded);/'
         ;;
     early-flag)
         # The configuration flag rises on the edge that loads the word, so a
@@ -96,8 +98,8 @@ done
 # at any time. Only a PASS of both the base case and the induction counts.
 # The publish checks close in one induction step, because the sender's loaded
 # flag and the check's past-publish flag take the same value on the same edge.
-# Depth 40 leaves room for mutant 106, whose counterexample needs the ring
-# startup and a request in a publish cycle and shows at step 12.
+# Depth 40 leaves room for the sender mutants, whose counterexamples need the
+# ring startup and a publish and show by step 14.
 write_job() {
     local name=$1 define=$2 top=$3 sources=$4 libs=${5:-} blackboxes=${6:-}
     cat > "$work/$name.sby" <<EOF
