@@ -189,6 +189,8 @@ signoff:
 	    [ "$$(cat build/$$run.status)" = 0 ] || status=1; \
 	done; \
 	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py --odb $(BUILD)/place.odb || status=1; \
+	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py --odb $(BUILD)/final.odb --stitched || status=1; \
+	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py --odb $(ECO)/final.odb --stitched || status=1; \
 	scripts/four_state_sim.sh || status=1; \
 	scripts/property_check.sh || status=1; \
 	scripts/scan_shift_sim.py --odb $(BUILD)/final.odb --chains $(BUILD)/scan_chains.txt --threads 2 || status=1; \

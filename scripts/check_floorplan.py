@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Floorplan and scan check of a placed database, run under openroad -python
 import argparse
+import fnmatch
 import re
 import sys
 import tomllib
@@ -35,6 +36,12 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = ["Metal1", "Metal5", "TopMetal1"]
 FEED_PITCH = 120.0
 FEED_OFFSET = {"VDD": 30.0, "VSS": 90.0}
+CHAIN_CLOCKS = ["core_clk"] * 7 + ["ring_clk"]
+SYNCHRONISER_PATTERNS = ["*_sync/stage1*", "*_reset/stages*"]
+CLOCK_GATES = r"sg13g2_s?lgcp_\d+"
+# Useful skew at CTS puts delay cells into the clock tree
+CLOCK_BUFFERS = r"sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)"
+SCAN_BUFFERS = r"sg13g2_(buf_\d+|dlygate4sd\d_1)"
 
 
 class Report:
@@ -231,7 +238,7 @@ def check_pins(report, block, die, core, macros):
     report.check(layers <= set(SIGNAL_LAYERS), "pin layers", " ".join(sorted(layers)))
 
 
-def check_layers(report, block, limits):
+def check_layers(report, block, limits, flow):
     # Limits and flow settings
     routing = limits.get("routing", {})
     report.check(routing.get("top_layer") == SIGNAL_LAYERS[-1], "signal top layer in limits",
@@ -239,11 +246,11 @@ def check_layers(report, block, limits):
     report.check(routing.get("top_supply_layer") == SUPPLY_LAYERS[-1], "supply top layer in limits",
                  str(routing.get("top_supply_layer")))
 
-    common = Path("flow/common.tcl").read_text()
+    common = (flow / "common.tcl").read_text()
     match = re.search(r"set signal_layers \{(\w+) (\w+)\}", common)
     flow_top = match.group(2) if match else None
     report.check(flow_top == SIGNAL_LAYERS[-1], "flow signal layers",
-                 f"{match.group(1)} to {match.group(2)}" if match else "not found in flow/common.tcl")
+                 f"{match.group(1)} to {match.group(2)}" if match else f"not found in {flow / 'common.tcl'}")
 
     # Supply wires
     supply_layers = set()
@@ -338,7 +345,7 @@ def print_sources(block, die):
         print("]")
 
 
-def check_scan(report, block, cells):
+def check_scan(report, block, cells, required):
     flops = [inst for inst in cells if inst.getMaster().isSequential()
              and not inst.getMaster().getName().startswith("sg13g2_slgcp")
              and not inst.getMaster().getName().startswith("sg13g2_lgcp")]
@@ -371,16 +378,221 @@ def check_scan(report, block, cells):
 
     stitched = [inst for inst in flops if inst.findITerm("SCD") is not None
                 and inst.findITerm("SCD").getNet() is not None]
-    if not stitched:
+    if stitched:
+        check_chains(report, block, [inst for inst in flops if inst.findITerm("SCE") is not None])
+    elif required:
+        report.check(False, "scan chains", "no scan data pin connected, the database is not stitched")
+    else:
         report.note("scan chains", "not stitched at this stage, so chain count, clock domains and ends are not checked")
+
+
+def read_flow_file(report, path):
+    try:
+        return path.read_text()
+    except OSError as error:
+        report.check(False, f"flow settings {path.name}", f"cannot read {path}: {error.strerror}")
+        return None
+
+
+def flow_line(text, pattern):
+    # A setting given twice counts as not found, because the later one wins in Tcl
+    matches = list(re.finditer(pattern, text, re.M))
+    return matches[0] if len(matches) == 1 else None
+
+
+def check_scan_settings(report, flow):
+    scan = read_flow_file(report, flow / "scan.tcl")
+    stitch = read_flow_file(report, flow / "stitch.tcl")
+    if scan is None or stitch is None:
         return
-    chain_heads = set()
-    for index in range(8):
-        net = block.findBTerm(f"scan_in[{index}]").getNet()
-        loads = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SCD"] if net else []
-        if loads:
-            chain_heads.add(index)
-    report.check(len(chain_heads) == 8, "scan chains", f"{len(chain_heads)} of 8 scan inputs start a chain")
+
+    # Scan replacement
+    match = flow_line(scan, r"^\s*set_dft_config\s+(.*?)\s*$")
+    options = dict(re.findall(r"-(\w+)\s+(\S+)", match.group(1))) if match else {}
+    max_chains = options.get("max_chains")
+    if match is None:
+        report.check(False, "dft settings", f"no single set_dft_config line in {flow / 'scan.tcl'}")
+    else:
+        ok = max_chains == str(len(CHAIN_CLOCKS)) and options.get("clock_mixing") == "no_mix"
+        report.check(ok, "dft settings", match.group(1) if ok
+                     else f"{match.group(1)}, want -max_chains {len(CHAIN_CLOCKS)} -clock_mixing no_mix")
+
+    # Clock ports of the two flop groups
+    core = flow_line(stitch, r"^\s*set core_nets \[list \[\[\$block findBTerm (\S+)\] getNet\]\]")
+    ring = flow_line(stitch, r"^\s*set ring_net \[\[\$block findBTerm (\S+)\] getNet\]")
+    if core is None or ring is None:
+        report.check(False, "stitch clock ports", f"core_nets or ring_net line not found in {flow / 'stitch.tcl'}")
+    else:
+        report.check((core.group(1), ring.group(1)) == ("core_clk", "ring_clk"), "stitch clock ports",
+                     f"core_flops from {core.group(1)}, ring_flops from {ring.group(1)}")
+
+    # Chains built from each group
+    count = flow_line(stitch, r"^\s*set core_chain_count (\S+)\s*$")
+    loop = flow_line(stitch, r"^\s*for \{set chain 0\} \{\$chain < \$core_chain_count\}")
+    slices = flow_line(stitch, r"^\s*foreach inst \$core_flops \{\s*lappend by_x ")
+    appends = re.findall(r"^\s*lappend chains (.+?)\s*$", stitch, re.M)
+    if count is None or not count.group(1).isdigit() or loop is None or slices is None \
+            or appends.count("[snake $slice]") != 1:
+        report.check(False, "stitch chain count",
+                     f"core_chain_count, its loop or the slicing of core_flops not found in {flow / 'stitch.tcl'}")
+    else:
+        core_chains = int(count.group(1))
+        ring_chains = appends.count("[snake $ring_flops]")
+        others = [line for line in appends if line not in ("[snake $slice]", "[snake $ring_flops]")]
+        wanted = (CHAIN_CLOCKS.count("core_clk"), CHAIN_CLOCKS.count("ring_clk"))
+        ok = (core_chains, ring_chains) == wanted and not others and str(core_chains + ring_chains) == max_chains
+        report.check(ok, "stitch chain count", f"{core_chains} of core_flops and {ring_chains} of ring_flops"
+                     + (f", also {' '.join(others)}" if others else "")
+                     + ("" if ok else f", want {wanted[0]} and {wanted[1]} within -max_chains {max_chains}"))
+
+    # Chain headers and synchroniser ends
+    names = flow_line(stitch, r"^\s*set clock_names \{([^}]*)\}")
+    if names is None:
+        report.check(False, "stitch chain clocks", f"no single clock_names line in {flow / 'stitch.tcl'}")
+    else:
+        report.check(names.group(1).split() == CHAIN_CLOCKS, "stitch chain clocks", names.group(1))
+    patterns = flow_line(stitch, r"^\s*set synchroniser_patterns \{([^}]*)\}")
+    if patterns is None:
+        report.check(False, "stitch synchroniser patterns",
+                     f"no single synchroniser_patterns line in {flow / 'stitch.tcl'}")
+    else:
+        report.check(sorted(patterns.group(1).split()) == sorted(SYNCHRONISER_PATTERNS),
+                     "stitch synchroniser patterns", patterns.group(1))
+
+
+def clock_source(net, sources):
+    path = []
+    while True:
+        if net is None:
+            source = "no clock net"
+            break
+        name = net.getName()
+        if name in sources:
+            source = sources[name]
+            break
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            source = ports[0]
+            break
+        if name in path:
+            source = f"a loop through {name}"
+            break
+        path.append(name)
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            source = f"{name} with {len(drivers)} drivers"
+            break
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        if re.fullmatch(CLOCK_GATES, master):
+            net = inst.findITerm("CLK").getNet()
+        elif re.fullmatch(CLOCK_BUFFERS, master):
+            net = inst.findITerm("A").getNet()
+        else:
+            source = f"{inst.getName()} ({master})"
+            break
+    for name in path:
+        sources[name] = source
+    return source
+
+
+def scan_loads(net):
+    loads = []
+    frontier = [net]
+    seen = set()
+    while frontier:
+        net = frontier.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "OUTPUT" and re.fullmatch(r"scan_out\[\d+\]", bterm.getName()):
+                loads.append(bterm.getName())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SCD":
+                loads.append(inst)
+            elif re.fullmatch(SCAN_BUFFERS, inst.getMaster().getName()):
+                frontier += [out.getNet() for out in inst.getITerms() if out.isOutputSignal()]
+    return loads
+
+
+def follow_chain(block, index):
+    bterm = block.findBTerm(f"scan_in[{index}]")
+    if bterm is None:
+        return [], None, f"no port scan_in[{index}]"
+    net = bterm.getNet()
+    chain = []
+    seen = set()
+    while True:
+        loads = scan_loads(net)
+        after = chain[-1].getName() if chain else f"scan_in[{index}]"
+        if len(loads) != 1:
+            return chain, None, f"{len(loads)} scan loads after {after}"
+        if isinstance(loads[0], str):
+            return chain, loads[0], None
+        inst = loads[0]
+        if inst.getName() in seen:
+            return chain, None, f"loops back to {inst.getName()}"
+        chain.append(inst)
+        seen.add(inst.getName())
+        output = inst.findITerm("Q")
+        net = output.getNet() if output is not None else None
+
+
+def check_chains(report, block, flops):
+    sources = {}
+    domains = []
+    members = {inst.getName(): 0 for inst in flops}
+    complete = 0
+    for index in range(len(CHAIN_CLOCKS)):
+        chain, end, problem = follow_chain(block, index)
+        problems = [problem] if problem else []
+        if end is not None:
+            complete += 1
+            if end != f"scan_out[{index}]":
+                problems.append(f"ends at {end}")
+
+        clocks = {}
+        for inst in chain:
+            clock = clock_source(inst.findITerm("CLK").getNet(), sources)
+            clocks.setdefault(clock, []).append(inst.getName())
+            if inst.getName() in members:
+                members[inst.getName()] += 1
+        if not chain:
+            domains.append("empty")
+            problems.append("no flops")
+        elif len(clocks) == 1 and next(iter(clocks)) in CHAIN_CLOCKS:
+            domains.append(next(iter(clocks)))
+        else:
+            domains.append("mixed" if len(clocks) > 1 else "off the clock ports")
+            ranked = sorted(clocks.items(), key=lambda item: -len(item[1]))
+            problems.append("clocked from " + ", ".join(
+                f"{clock} ({len(names)}, first {names[0]})" for clock, names in ranked[:3])
+                + (f" and {len(ranked) - 3} more sources" if len(ranked) > 3 else ""))
+
+        last = chain[-1].getName() if chain else None
+        if last and any(fnmatch.fnmatchcase(last, pattern) for pattern in SYNCHRONISER_PATTERNS):
+            problems.append(f"ends on synchroniser stage {last}")
+        report.check(not problems, f"scan chain {index}", "; ".join(problems) if problems else
+                     f"{len(chain)} flops on {domains[-1]}, scan_in[{index}] to {end}, ends on {last}")
+
+    report.check(complete == len(CHAIN_CLOCKS), "scan chain count",
+                 f"{complete} of {len(CHAIN_CLOCKS)} scan inputs reach a scan output")
+    counts = {clock: domains.count(clock) for clock in sorted(set(domains))}
+    wanted = {clock: CHAIN_CLOCKS.count(clock) for clock in sorted(set(CHAIN_CLOCKS))}
+    report.check(counts == wanted, "scan chain clocks",
+                 ", ".join(f"{count} on {clock}" if clock in wanted else f"{count} {clock}"
+                           for clock, count in counts.items()))
+
+    missing = [name for name, count in members.items() if count == 0]
+    repeated = [name for name, count in members.items() if count > 1]
+    report.check(not missing and not repeated, "scan chain cover",
+                 f"{len(members)} scan flops, each on one chain" if not missing and not repeated
+                 else "; ".join(([f"{len(missing)} on no chain, first {missing[0]}"] if missing else [])
+                                + ([f"{len(repeated)} on two chains, first {repeated[0]}"] if repeated else [])))
 
 
 def main():
@@ -388,6 +600,8 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", default="signoff/otfs_demod.common.toml")
     parser.add_argument("--limits", default="signoff/otfs_demod.limits.toml")
+    parser.add_argument("--flow", type=Path, default=Path("flow"), help="folder of the stage scripts")
+    parser.add_argument("--stitched", action="store_true", help="require stitched chains and check them")
     parser.add_argument("--sources", action="store_true", help="print the feed points of the placed straps")
     args = parser.parse_args()
 
@@ -429,10 +643,11 @@ def main():
         check_outline(report, block, core, cell_area, macro_area, macro_widths)
         check_keepouts(report, block, core, macros, cells)
         check_pins(report, block, die, core, macros)
-    check_layers(report, block, tomllib.loads(Path(args.limits).read_text()))
+    check_layers(report, block, tomllib.loads(Path(args.limits).read_text()), args.flow)
     check_supplies(report, block)
     check_sources(report, block, tomllib.loads(Path(args.config).read_text()))
-    check_scan(report, block, cells)
+    check_scan_settings(report, args.flow)
+    check_scan(report, block, cells, args.stitched)
 
     print(f"{report.passes} passed, {report.failures} failed")
     return 1 if report.failures else 0
