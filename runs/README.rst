@@ -187,8 +187,8 @@ macros.
      - none
      - not routed
      - not recorded
-   * - :doc:`release_11` (``make signoff`` from an empty build folder, in progress)
-     - post-route round 3, stopped on RSZ-0074 and resumed
+   * - :doc:`release_11` (``make signoff`` from an empty build folder, not finished)
+     - post-route round 3, stopped on RSZ-0074, resumed, then cut by the session's end
      - -0.78 at global route, -0.07 flow at the third extraction, 8.70 ns
      - -62.03 at global route, -0.70 at the third extraction
      - +0.05 flow

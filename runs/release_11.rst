@@ -218,7 +218,11 @@ comments, none of them an input of a stage.
 Still open
 ==========
 
-At the time of this record the resumed build is in its post-route
-rounds. The rounds' close of 8.70 ns, the ECO, both sign-offs, the
-views, the project's own scripts and the ``--release`` runs of this build
-are not yet run, and release 1.1 is not signed off.
+The resumed build did not finish. Its session ended during the post-route
+rounds, and the machine with its build folder was replaced before another
+session could read it, so no figure after the third extraction exists.
+The rounds' close of 8.70 ns, the ECO, both sign-offs, the views, the
+project's own scripts and the ``--release`` runs of this build never ran.
+Release 1.1 was not signed off, and its build is replaced by the release
+build of the mended crossing RTL (run record Held-word crossings and a
+reset on load).
