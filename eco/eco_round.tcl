@@ -196,6 +196,68 @@ foreach line [split $slew_text \n] {
     incr resized
 }
 utl::report "ECO round $round: $resized drivers resized for slew"
+
+# Repeaters at weak drivers
+# A one-input-size gate (nand3_1, nand4_1, xor2_1 and the like) on a long
+# single-load wire of a violating path has no larger size to take, and the
+# resizer's buffering stops on the routed base (RSZ-0074). We put a buf_4
+# beside the driver, so the gate sees one short input and the buffer drives
+# the wire.
+set repeater_cap_pf 0.015
+set repeater_slew_ns 0.3
+sta::redirect_string_begin
+report_checks -path_delay max -corner slow -slack_max 0 -group_path_count 50 \
+    -endpoint_path_count 1 -fields {fanout cap slew} -digits 4 -format full
+set path_text [sta::redirect_string_end]
+set weak_drivers {}
+set on_data 0
+foreach line [split $path_text \n] {
+    if {[string match "Startpoint:*" $line]} {
+        set on_data 0
+    } elseif {[string match "*data arrival time*" $line]} {
+        set on_data -1
+    } elseif {$on_data >= 0 && [regexp {^\s*(\d+)\s+([0-9.]+)\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)\s*$} $line -> fanout cap slew inst_name pin_name cell]} {
+        if {$pin_name eq "Q"} {
+            set on_data 1
+        } elseif {$on_data == 1 && $fanout == 1 && $cap > $repeater_cap_pf && $slew > $repeater_slew_ns
+                  && ![string match sg13g2_buf_* $cell] && ![string match sg13g2_dly* $cell]} {
+            dict set weak_drivers "$inst_name/$pin_name" 1
+        }
+    }
+}
+set repeaters 0
+set repeater_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach driver_pin [dict keys $weak_drivers] {
+    regexp {^(.*)/([^/]+)$} $driver_pin -> inst_name pin_name
+    set cell [sta::find_instance $inst_name]
+    if {$cell eq "NULL" || $cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    set output [$inst findITerm $pin_name]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $output} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} continue
+    set name "eco_repeater_${round}_$repeaters"
+    set repeater [odb::dbInst_create $block $repeater_master $name]
+    set repeater_net [odb::dbNet_create $block "${name}_net"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $repeater_net
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $repeater_net
+    set box [$inst getBBox]
+    $repeater setLocation [$box xMin] [$box yMin]
+    $repeater setPlacementStatus PLACED
+    utl::report "Repeater $name after $driver_pin ([[$inst getMaster] getName]) to [[[lindex $loads 0] getInst] getName]"
+    incr repeaters
+}
+utl::report "ECO round $round: $repeaters repeaters at weak drivers"
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
