@@ -194,8 +194,8 @@ runs and the checks after them added C-1 to C-9.
        From release 1.1 the base's repair stage gives it instead, sized from
        each leaf's setup slack against the loss to routing and bounded by the
        stage after, the scan path and hold (C-8).
-     - Repair-stage log of the release 1.1 build (run record Release 1.1
-       build).
+     - Repair-stage logs of both release 1.1 builds (run records Release
+       1.1 build and Release 1.1, final build).
    * - C-8
      - Release 1.0's 115 MHz revision changes the clock tree, which the late
        change freezes: the ECO adds ``eco_skew_*`` branches on lane 1's leaf
@@ -207,11 +207,12 @@ runs and the checks after them added C-1 to C-9.
        misses at 8.70 ns from the third on.
      - high
      - Useful skew for the metric stage moves into the base (C-7), the
-       post-route rounds go on until 8.70 ns closes, the ECO rounds change
-       no clock net, and the ``[frozen]`` table has no exception. OpenROAD
+       post-route rounds go on until 8.70 ns closes or five extractions have
+       run, the ECO rounds change no clock net, and the ``[frozen]`` table
+       has no exception. OpenROAD
        runs under ``setarch -R``, so a build repeats in its own folder.
-     - Run records Release 1.1 build and Repeatability of a build, and the
-       ``frozen`` check of ``signoff/otfs_demod_eco.toml``.
+     - Run records Release 1.1, final build and Repeatability of a build,
+       and the ``frozen`` check of ``signoff/otfs_demod_eco.toml``.
    * - C-9
      - A reset asserted on the edge that loads a held word can leave each
        bit old, new, default or metastable. The same reset cleared the

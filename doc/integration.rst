@@ -28,8 +28,9 @@ same place in the chip.
      - once the front end's sample clock moves to 115 MHz
      - timing ECO rounds on the base's routed database (``make eco``)
 
-The ECO may resize cells, swap pins, add hold buffers and take out series
-buffers. It changes no clock net. The useful skew that the raise needs in
+The ECO may resize cells, swap pins, add hold buffers, add a repeater
+after a weak gate on a long wire and take out series buffers. It changes no
+clock net. The useful skew that the raise needs in
 the variable lanes is part of the base's tree (specification, section
 "Useful skew"), so the chip's clock budget for the block is the same for
 both revisions. Release 1.0 was different: its ECO added four branches on

@@ -717,9 +717,13 @@ driver and loads lie within 25 um of half perimeter. Such strings are left
 by the base's setup repair and add 0.3 to 0.6 ns to the worst paths.
 
 A buffer that drives a net over its slew limit takes the ``sg13g2_buf_4``
-size. The round then resizes cells for setup and buffers for hold on the
-extracted parasitics. Setup buffering is left out, because on the routed
-database the resizer's buffering moves stop on global routes that miss pins.
+size. On the worst path into each violating endpoint, a gate that has no
+larger size in the kit (``nand3_1``, ``nand4_1``, ``xor2_1`` and the like)
+and drives one load over more than 0.015 pF with a slew over 0.3 ns gets an
+``sg13g2_buf_4`` beside it, which then drives the wire. The round then
+resizes cells for setup and buffers for hold on the extracted parasitics.
+The resizer's own setup buffering is left out, because on the routed
+database its buffering moves stop on global routes that miss pins.
 Every cell that kept its master and place is locked while the resized and
 new ones are legalised, and the nets whose pins or cells changed are
 rerouted. The base's ``final`` stage then fills, checks and streams the
