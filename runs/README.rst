@@ -195,3 +195,27 @@ macros.
      - none
      - 0 (router)
      - not recorded
+   * - :doc:`release_11_final` (``make signoff`` from an empty build folder, commit c317f2d)
+     - base to GDS, SIGNOFF PASS and release PASS at 9.09 ns
+     - -0.62 at global route, -0.01 flow at the fifth extraction, 8.70 ns; +0.376 sign-off at 9.09 ns
+     - -47.54 at global route, -0.01 at the fifth extraction
+     - +0.050 sign-off
+     - none
+     - 0 (router and KLayout deck, extra rules included)
+     - 1,486,980 (sign-off figure)
+   * - :doc:`eco_rounds` on the release 1.1 base, commit c317f2d
+     - ECO to GDS, sign-off FAIL on ``slack``
+     - -0.01 flow at the fifth extraction, -0.0116 sign-off at 8.70 ns
+     - -0.01
+     - +0.05 flow
+     - none
+     - not recorded (DRC stopped, the result was replaced)
+     - not recorded
+   * - :doc:`eco_rounds` on the release 1.1 base, commit 7234928 (repeaters)
+     - ECO to GDS, SIGNOFF PASS
+     - +0.09 flow at the third extraction, +0.093 sign-off at 8.70 ns
+     - 0.00
+     - +0.050 sign-off
+     - none
+     - 0 (router and KLayout deck, extra rules included)
+     - 1,487,020 (sign-off figure)

@@ -15,8 +15,56 @@ Useful skew at capture, below, changed the clock tree, which the late
 change freezes. From commit 6c315d8 the rounds only take out series
 buffers, resize, swap pins and buffer for hold, and the ``[frozen]`` table
 allows no exception. The skew that the metric registers need is given in
-the base's repair stage (run record Release 1.1 build). No ECO round of
-release 1.1 has run yet.
+the base's repair stage (run record Release 1.1, final build).
+
+On that build's base (commit c317f2d) five rounds did not close. One
+endpoint, lane 1's ``variance_negated[9]``, stayed short. Each round's
+pin swaps lifted it to about +0.1 ns in the resizer's estimate, and each
+extraction gave the gain back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction
+     - Commit c317f2d, WNS (ns)
+     - Commit 7234928, WNS (ns)
+   * - 1
+     - -0.01
+     - -0.01
+   * - 2
+     - -0.02
+     - -0.02, then two repeaters
+   * - 3
+     - -0.01
+     - +0.09 worst, no miss, done
+   * - 4
+     - -0.02
+     -
+   * - 5
+     - -0.01, one setup miss left
+     -
+
+Sign-off of the first result read -0.0116 ns at that endpoint (1 of 13,617
+endpoints). Its path from ``prior_held`` runs through a ``nand3_1`` (0.35
+ns into 24.6 fF) and a ``nand4_1`` (0.43 ns into 24.2 fF, slew 0.49 ns),
+each on a one-load wire, and the kit has no larger size of either. Two
+trials on that build's round-4 database, one round and an extraction each
+in a scratch folder with 4 threads, decided the fix. Sizing alone (pin
+swaps off) resized one cell and read -0.00 ns with the miss still there. A
+``sg13g2_buf_4`` beside each of the two gates read +0.08 ns worst setup
+with no miss of any kind. Commit 7234928 makes that move part of every
+round (specification, section "115 MHz revision"), and the rounds were run
+again on the same base (``make eco``, 8 threads). Round 1 found no path
+below zero at the slow corner and added no repeater, round 2 added the
+same two, and the third extraction had nothing to repair.
+
+Sign-off of the second result (``--record``, 6 cores): SIGNOFF PASS, 30
+checks. Setup +0.093 ns at 8.70 ns, now on lane 0's
+``variance_negated[14]``, with lane 1's ``variance_negated[9]`` at
++0.130 ns. Hold +0.050 ns, 0.005% of the cells changed, and the
+``frozen`` check found no change to ports, logic, clock tree or pins.
+``make eco-equiv`` proved both round databases against the frozen
+netlist.
 
 On the rebuilt fifth base, with useful skew at capture
 ======================================================

@@ -300,3 +300,13 @@ Every port group of both revisions now agrees with flat timing to
 figures did not change. With these models the chip keeps no margin of its
 own on the block's inputs, and its derate on the model's delay arcs stays
 as it is.
+
+Release 1.1
+===========
+
+``make views`` and ``make read-views`` (``THREADS=8``) ran on the release
+1.1 build (base of commit c317f2d, ECO of commit 7234928) and exited 0.
+The slack of each of the 32 port and side entries in the model readings
+was compared with the flat readings by a short script that is not in the
+repository. At slow and fast, for both revisions, no entry differs by more
+than 0.001 ns, and no port is missing from either reading.
