@@ -212,7 +212,7 @@ macros.
      - not recorded (DRC stopped, the result was replaced)
      - not recorded
    * - :doc:`eco_rounds` on the release 1.1 base, commit 7234928 (repeaters)
-     - ECO to GDS, SIGNOFF PASS
+     - ECO to GDS, SIGNOFF PASS and release PASS at 8.70 ns
      - +0.09 flow at the third extraction, +0.093 sign-off at 8.70 ns
      - 0.00
      - +0.050 sign-off
