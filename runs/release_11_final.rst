@@ -54,7 +54,7 @@ Stage times
      - 2
    * - base sign-off, ``--record``
      - 12:27
-     - 74 (of it DRC 74)
+     - 74, with DRC the longest check (4,427 s)
 
 The machine is faster than the one of the release 1.0 build (3 hours 17
 minutes to the base's GDS there, 1 hour 48 minutes here).
