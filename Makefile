@@ -7,6 +7,21 @@ SIGNOFF ?= signoff
 # Address randomisation off: the tree step orders some work by memory
 # address, so without this one input gave different trees from run to run.
 OPENROAD = setarch -R openroad
+
+# Layout sessions
+# Even with addresses fixed, the tree follows the process's memory layout,
+# which the environment and the lengths of the paths that a session reads
+# shift. A build under make -j, as in make signoff, gave another tree than
+# plain make. So every layout session starts from a fixed environment in a
+# link folder whose name has the same length for any checkout, and reads the
+# project and the build folder through its two links.
+RUN_LINKS := /tmp/otfs_demod_$(shell echo '$(PROJECT_ROOT) $(BUILD)' | sha256sum | cut -c1-8)
+LINKED_ROOT = $(RUN_LINKS)/root
+LINKED_BUILD = $(RUN_LINKS)/build
+MAKE_LINKS = mkdir -p $(BUILD) $(RUN_LINKS) && ln -sfn $(PROJECT_ROOT) $(LINKED_ROOT) && ln -sfn $(BUILD) $(LINKED_BUILD)
+SESSION_PATH ?= /usr/local/bin:/usr/bin:/bin
+SESSION_ENV = env -i PATH=$(SESSION_PATH) HOME=$(RUN_LINKS) LANG=C.UTF-8 \
+    PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE)
 # --record on the run that signs off writes runs/signoff.csv
 SIGNOFF_FLAGS ?=
 CONFIG = signoff/otfs_demod.toml
@@ -57,7 +72,7 @@ synth: $(BUILD)/synth.v
 # before it and writes its own, so a run restarts at the first stage whose
 # inputs changed. Later stages join by adding a line here.
 COMMON_INPUTS = flow/common.tcl constraints/otfs_demod_func.sdc constraints/otfs_demod_shift.sdc
-STAGE_ENV = PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(BUILD) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
+STAGE_ENV = $(SESSION_ENV) PROJECT_ROOT=$(LINKED_ROOT) BUILD_DIR=$(LINKED_BUILD) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
 # The base is signed off at 9.09 ns, but placed, clocked and repaired for the
 # 115 MHz revision's 8.70 ns, so that the raise is an ECO and not a rebuild.
 # The final stage, the views and sign-off keep each revision's own period.
@@ -69,9 +84,10 @@ FLOW_ENV = $(STAGE_ENV) CORE_PERIOD=$(FLOW_PERIOD)
 PICTURE_STAGES = route final
 
 define stage
-$(eval $(call fingerprint,$(1),$(2) flow/$(1).tcl $(COMMON_INPUTS),threads $(THREADS) period $(FLOW_PERIOD)))
+$(eval $(call fingerprint,$(1),$(2) flow/$(1).tcl $(COMMON_INPUTS),threads $(THREADS) period $(FLOW_PERIOD) session $(SESSION_ENV)))
 $(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
-	$(if $(filter $(1),final),$(STAGE_ENV),$(FLOW_ENV)) $(OPENROAD) -exit -no_init -no_splash $(if $(filter $(1),$(PICTURE_STAGES)),-gui) -threads $(THREADS) flow/$(1).tcl \
+	$(MAKE_LINKS)
+	cd $(RUN_LINKS) && $(if $(filter $(1),final),$(STAGE_ENV),$(FLOW_ENV)) $(OPENROAD) -exit -no_init -no_splash $(if $(filter $(1),$(PICTURE_STAGES)),-gui) -threads $(THREADS) root/flow/$(1).tcl \
 	    > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 20 $(BUILD)/logs/$(1).log; exit 1; }
 $(1): $(BUILD)/$(1).odb
 endef
@@ -95,18 +111,20 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 # Timing ECO rounds on the routed base, in a folder of its own below it.
 # The base's own final stage then fills, checks and streams the result.
 ECO = $(BUILD)/eco
-ECO_ENV = $(STAGE_ENV) ECO_DIR=$(ECO) CORE_PERIOD=8.70
+ECO_ENV = $(STAGE_ENV) ECO_DIR=$(LINKED_BUILD)/eco CORE_PERIOD=8.70
 
-$(eval $(call fingerprint,eco,$(BUILD)/final.odb eco/eco.tcl eco/eco_round.tcl flow/extract.tcl $(COMMON_INPUTS),threads $(THREADS)))
+$(eval $(call fingerprint,eco,$(BUILD)/final.odb eco/eco.tcl eco/eco_round.tcl flow/extract.tcl $(COMMON_INPUTS),threads $(THREADS) session $(SESSION_ENV)))
 $(ECO)/postroute.odb: $(BUILD)/eco.inputs
 	mkdir -p $(ECO)/logs
 	rm -f $(ECO)/eco_round*
-	$(ECO_ENV) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) eco/eco.tcl \
+	$(MAKE_LINKS)
+	cd $(RUN_LINKS) && $(ECO_ENV) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) root/eco/eco.tcl \
 	    > $(ECO)/logs/eco.log 2>&1 || { tail -n 20 $(ECO)/logs/eco.log; exit 1; }
 
-$(eval $(call fingerprint,eco_final,$(ECO)/postroute.odb flow/final.tcl flow/extract.tcl $(COMMON_INPUTS),threads $(THREADS)))
+$(eval $(call fingerprint,eco_final,$(ECO)/postroute.odb flow/final.tcl flow/extract.tcl $(COMMON_INPUTS),threads $(THREADS) session $(SESSION_ENV)))
 $(ECO)/final.odb: $(BUILD)/eco_final.inputs
-	$(ECO_ENV) BUILD_DIR=$(ECO) $(OPENROAD) -exit -no_init -no_splash -gui -threads $(THREADS) flow/final.tcl \
+	$(MAKE_LINKS)
+	cd $(RUN_LINKS) && $(ECO_ENV) BUILD_DIR=$(LINKED_BUILD)/eco $(OPENROAD) -exit -no_init -no_splash -gui -threads $(THREADS) root/flow/final.tcl \
 	    > $(ECO)/logs/final.log 2>&1 || { tail -n 20 $(ECO)/logs/final.log; exit 1; }
 
 $(ECO)/final.gds: $(ECO)/final.odb
@@ -123,6 +141,7 @@ VIEW_CORNERS = slow typical fast
 define views
 $(1)/views/otfs_demod.gds: $(1)/final.gds flow/views.tcl $(COMMON_INPUTS)
 	mkdir -p $(1)/views $(1)/logs
+	$(MAKE_LINKS)
 	for corner in $(VIEW_CORNERS); do \
 	    $(STAGE_ENV) $(2) BUILD_DIR=$(1) CORNER=$$$$corner $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl \
 	        > $(1)/logs/views_$$$$corner.log 2>&1 || { tail -n 20 $(1)/logs/views_$$$$corner.log; exit 1; }; \
@@ -142,6 +161,7 @@ views: $(BUILD)/views/otfs_demod.gds $(ECO)/views/otfs_demod.gds
 READ_CORNERS = slow fast
 
 define read_views
+	$(MAKE_LINKS)
 	for corner in $(READ_CORNERS); do for part in flat model; do \
 	    $(STAGE_ENV) $(2) BUILD_DIR=$(1) CORNER=$$corner PART=$$part $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/read_views.tcl \
 	        > $(1)/logs/read_$${part}_$$corner.log 2>&1 || { tail -n 20 $(1)/logs/read_$${part}_$$corner.log; exit 1; }; \
@@ -205,7 +225,7 @@ signoff:
 eco-equiv: $(ECO)/final.gds
 	shopt -s nullglob; status=0; pids=; \
 	if [ -z "$$(echo $(ECO)/eco_round*.odb)" ]; then \
-	    grep -q '^done {setup 0 hold 0 slew 0 capacitance 0}$$' $(ECO)/eco_round1.status \
+	    grep -q '^done {setup 0 hold 0 slew 0 capacitance 0 setup_guard 0}$$' $(ECO)/eco_round1.status \
 	        || { echo "eco-equiv: no ECO round databases in $(ECO)"; exit 1; }; \
 	    echo "eco-equiv: round 1 found nothing to repair, so only the ECO sign-off's equiv applies"; \
 	    exit 0; \

@@ -617,6 +617,18 @@ Placement, the tree and both repairs then leave room for the 115 MHz
 revision, which may only be an ECO. The ``final`` stage, the views and
 sign-off use each revision's own period.
 
+A build must give the same layout wherever it runs, because sign-off holds
+each build to the figures recorded in ``runs/signoff.csv``. The tree
+builder orders some of its work by memory address. OpenROAD therefore runs
+with address randomisation off, and still the layout followed the process's
+memory layout, which the environment and the lengths of the paths that a
+session reads can shift. The same tree stage under ``make -j 2``, as inside
+``make signoff``, gave another tree than under plain ``make``. So the
+Makefile starts every stage session from a fixed environment, in a folder
+``/tmp/otfs_demod_`` plus eight hex digits, with the checkout and the build
+folder reached through two links in it. The run record Repeatability of a
+build gives the tests.
+
 Sign-off extracts once with the kit's OpenRCX rules and takes the
 capacitance 12% up at the slow corner and 12% down at the fast one. The
 flow's placement and routing estimates, and its own extraction, follow the
@@ -637,9 +649,11 @@ which can lie under the extracted figure on long nets. On the fifth base an
 ``sg13g2_buf_1`` driving 350 um into an SRAM data pin read 0.695 ns against
 a 0.595 ns limit. Each round therefore first gives the driver of a net that
 the extraction finds over its slew or capacitance limit a stronger twin in
-its own place (``sg13g2_buf_1`` and ``_2`` to ``_4``, ``_4`` to ``_8``, a
-scan register to its ``_2`` size). The rounds stop when nothing is left to
-repair, after four repair rounds at most and a fifth that only extracts.
+its own place (``sg13g2_buf_1`` and ``_2`` to ``_4``, ``_4`` to ``_8``,
+``_8`` to ``_16``, the inverters likewise, a register to its ``_2`` size).
+The rounds stop when nothing is left to repair. The first four repair
+everything. Rerouting can push a net over its slew or capacitance limit,
+so up to two more rounds repair only those, and a seventh only extracts.
 Where the resizer's buffering or buffer removal stops on a global route
 that misses a pin (RSZ-0074), the round's setup pass sizes and swaps pins
 only.
@@ -707,8 +721,12 @@ The 115 MHz revision is made by timing ECO on the routed base database and
 nothing else. ``eco/eco.tcl`` opens the base's ``final.odb``, takes the fill
 out and runs ECO rounds with ``CORE_PERIOD`` set to 8.70 ns, each in an
 OpenROAD session of its own. The rounds go on until one finds nothing to
-repair, with four repair rounds at most and then one that only extracts.
-The run record 115 MHz ECO rounds records each attempt and round.
+repair and the worst setup slack is at least 0.02 ns, because sign-off's
+setup slack can differ from the flow's by a few picoseconds (0.003 ns on
+the release 1.1 ECO). Five
+rounds repair timing, slew and capacitance, one more repairs only slew and
+capacitance that rerouting left, and the last only extracts. The run
+record 115 MHz ECO rounds records each attempt and round.
 
 A round extracts the database as sign-off does and reads up to 50 violating
 paths into each violating endpoint. On these paths it takes out each buffer
@@ -716,8 +734,9 @@ whose input net is driven by another buffer and has no other load, where
 driver and loads lie within 25 um of half perimeter. Such strings are left
 by the base's setup repair and add 0.3 to 0.6 ns to the worst paths.
 
-A buffer that drives a net over its slew limit takes the ``sg13g2_buf_4``
-size. On the worst path into each violating endpoint, a gate that has no
+A driver over its slew or capacitance limit takes its stronger twin, as in
+the post-route rounds. On the worst path into each endpoint with less than
+0.02 ns of setup slack, a gate that has no
 larger size in the kit (``nand3_1``, ``nand4_1``, ``xor2_1`` and the like)
 and drives one load over more than 0.015 pF with a slew over 0.3 ns gets an
 ``sg13g2_buf_4`` beside it, which then drives the wire. The round then

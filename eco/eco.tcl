@@ -15,17 +15,21 @@ file copy -force $build_dir/scan_chains.txt $eco_dir/scan_chains.txt
 # Each round is a session of its own: extraction, sizing for setup and
 # buffering for hold on the extracted parasitics, legalisation with every
 # unchanged cell locked, and rerouting of the changed nets only. The clock
-# tree, macros, pins and grid are left as they are. The last round only
-# extracts and reports.
+# tree, macros, pins and grid are left as they are. Five rounds repair
+# timing, slew and capacitance, up to one more repairs only slew and
+# capacitance that rerouting left, and the last round only extracts and
+# reports.
 if {$::env(CORE_PERIOD) != 8.70} {
     utl::error FLW 70 "The ECO revision runs at CORE_PERIOD 8.70, not $::env(CORE_PERIOD)"
 }
-set round_limit 5
+set timing_rounds 5
+set round_limit 7
 set input start
 set ::env(BUILD_DIR) $eco_dir
 for {set round 1} {$round <= $round_limit} {incr round} {
     set ::env(ROUND) $round
     set ::env(ROUND_INPUT) $input
+    set ::env(TIMING_ROUNDS) $timing_rounds
     set ::env(ROUND_LIMIT) $round_limit
     exec openroad -exit -no_init -no_splash -threads $thread_count \
         $project_root/eco/eco_round.tcl >@ stdout 2>@ stderr

@@ -31,12 +31,18 @@ proc cell_places {} {
     return $places
 }
 
+# Sign-off's setup slack can differ from the flow's by a few picoseconds,
+# so the rounds go on until the worst slack is 0.02 ns clear of zero.
+set setup_guard_ns 0.02
+
 proc violations {} {
+    global setup_guard_ns
     return [list \
         setup [sta::endpoint_violation_count max] \
         hold [sta::endpoint_violation_count min] \
         slew [sta::max_slew_violation_count] \
-        capacitance [sta::max_capacitance_violation_count]]
+        capacitance [sta::max_capacitance_violation_count] \
+        setup_guard [expr {[sta::worst_slack -max] < $setup_guard_ns}]]
 }
 
 # Extracted parasitics
@@ -46,7 +52,13 @@ report_stage "ECO round $round, extracted"
 set counts [violations]
 utl::report "ECO round $round violations: $counts"
 set status [open $build_dir/eco_round$round.status w]
-if {[tcl::mathop::+ {*}[dict values $counts]] == 0 || $round == $::env(ROUND_LIMIT)} {
+
+# After the timing rounds, a round repairs only slew and capacitance, and
+# only while some are left
+set electrical [expr {[dict get $counts slew] + [dict get $counts capacitance]}]
+set timing_round [expr {$round <= $::env(TIMING_ROUNDS)}]
+if {[tcl::mathop::+ {*}[dict values $counts]] == 0 || $round == $::env(ROUND_LIMIT)
+    || (!$timing_round && $electrical == 0)} {
     report_checks -path_delay max -corner slow -group_path_count 20 -format end
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     puts $status [list done $counts]
@@ -168,99 +180,87 @@ proc remove_series_buffer {name} {
 # resizer's own buffer removal crashed.
 global_route -start_incremental
 
-set removed 0
-foreach name [data_path_buffers] {
-    incr removed [remove_series_buffer $name]
+if {$timing_round} {
+    set removed 0
+    foreach name [data_path_buffers] {
+        incr removed [remove_series_buffer $name]
+    }
+    utl::report "ECO round $round: $removed series buffers removed"
+    report_stage "ECO round $round, series buffers removed"
 }
-utl::report "ECO round $round: $removed series buffers removed"
-report_stage "ECO round $round, series buffers removed"
 
-# Slew
-# A buffer over its slew limit takes the four-times size in its place, so
-# the net and its wires stay.
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_text [sta::redirect_string_end]
-set resized 0
-foreach line [split $slew_text \n] {
-    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
-    set load [sta::find_instance $inst_name]
-    if {$load eq "NULL" || $load eq ""} continue
-    set net [[[sta::sta_to_db_inst $load] findITerm $pin_name] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set driver_inst [$driver getInst]
-    if {![regexp {^sg13g2_buf_[12]$} [[$driver_inst getMaster] getName]]} continue
-    $driver_inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
-    utl::report "Slew on [$net getName]: [$driver_inst getName] now sg13g2_buf_4"
-    incr resized
-}
-utl::report "ECO round $round: $resized drivers resized for slew"
+# Slew and capacitance
+# A driver over either limit takes its stronger twin in place, so the net
+# and its wires stay.
+strengthen_drivers -max_capacitance
+strengthen_drivers -max_slew
 
-# Repeaters at weak drivers
-# A one-input-size gate (nand3_1, nand4_1, xor2_1 and the like) on a long
-# single-load wire of a violating path has no larger size to take, and the
-# resizer's buffering stops on the routed base (RSZ-0074). We put a buf_4
-# beside the driver, so the gate sees one short input and the buffer drives
-# the wire.
-set repeater_cap_pf 0.015
-set repeater_slew_ns 0.3
-sta::redirect_string_begin
-report_checks -path_delay max -corner slow -slack_max 0 -group_path_count 50 \
-    -endpoint_path_count 1 -fields {fanout cap slew} -digits 4 -format full
-set path_text [sta::redirect_string_end]
-set weak_drivers {}
-set on_data 0
-foreach line [split $path_text \n] {
-    if {[string match "Startpoint:*" $line]} {
-        set on_data 0
-    } elseif {[string match "*data arrival time*" $line]} {
-        set on_data -1
-    } elseif {$on_data >= 0 && [regexp {^\s*(\d+)\s+([0-9.]+)\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)\s*$} $line -> fanout cap slew inst_name pin_name cell]} {
-        if {$pin_name eq "Q"} {
-            set on_data 1
-        } elseif {$on_data == 1 && $fanout == 1 && $cap > $repeater_cap_pf && $slew > $repeater_slew_ns
-                  && ![string match sg13g2_buf_* $cell] && ![string match sg13g2_dly* $cell]} {
-            dict set weak_drivers "$inst_name/$pin_name" 1
+if {$timing_round} {
+    # Repeaters at weak drivers
+    # A one-input-size gate (nand3_1, nand4_1, xor2_1 and the like) on a long
+    # single-load wire of a path inside the guard has no larger size to take, and the
+    # resizer's buffering stops on the routed base (RSZ-0074). We put a buf_4
+    # beside the driver, so the gate sees one short input and the buffer drives
+    # the wire.
+    set repeater_cap_pf 0.015
+    set repeater_slew_ns 0.3
+    sta::redirect_string_begin
+    report_checks -path_delay max -corner slow -slack_max $setup_guard_ns -group_path_count 50 \
+        -endpoint_path_count 1 -fields {fanout cap slew} -digits 4 -format full
+    set path_text [sta::redirect_string_end]
+    set weak_drivers {}
+    set on_data 0
+    foreach line [split $path_text \n] {
+        if {[string match "Startpoint:*" $line]} {
+            set on_data 0
+        } elseif {[string match "*data arrival time*" $line]} {
+            set on_data -1
+        } elseif {$on_data >= 0 && [regexp {^\s*(\d+)\s+([0-9.]+)\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)\s*$} $line -> fanout cap slew inst_name pin_name cell]} {
+            if {$pin_name eq "Q"} {
+                set on_data 1
+            } elseif {$on_data == 1 && $fanout == 1 && $cap > $repeater_cap_pf && $slew > $repeater_slew_ns
+                      && ![string match sg13g2_buf_* $cell] && ![string match sg13g2_dly* $cell]} {
+                dict set weak_drivers "$inst_name/$pin_name" 1
+            }
         }
     }
-}
-set repeaters 0
-set repeater_master [[ord::get_db] findMaster sg13g2_buf_4]
-foreach driver_pin [dict keys $weak_drivers] {
-    regexp {^(.*)/([^/]+)$} $driver_pin -> inst_name pin_name
-    set cell [sta::find_instance $inst_name]
-    if {$cell eq "NULL" || $cell eq ""} continue
-    set inst [sta::sta_to_db_inst $cell]
-    set output [$inst findITerm $pin_name]
-    set net [$output getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {$iterm ne $output} {
-            lappend loads $iterm
+    set repeaters 0
+    set repeater_master [[ord::get_db] findMaster sg13g2_buf_4]
+    foreach driver_pin [dict keys $weak_drivers] {
+        regexp {^(.*)/([^/]+)$} $driver_pin -> inst_name pin_name
+        set cell [sta::find_instance $inst_name]
+        if {$cell eq "NULL" || $cell eq ""} continue
+        set inst [sta::sta_to_db_inst $cell]
+        set output [$inst findITerm $pin_name]
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $output} {
+                lappend loads $iterm
+            }
         }
+        if {[llength $loads] != 1} continue
+        set name "eco_repeater_${round}_$repeaters"
+        set repeater [odb::dbInst_create $block $repeater_master $name]
+        set repeater_net [odb::dbNet_create $block "${name}_net"]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $repeater_net
+        }
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm X] connect $repeater_net
+        set box [$inst getBBox]
+        $repeater setLocation [$box xMin] [$box yMin]
+        $repeater setPlacementStatus PLACED
+        utl::report "Repeater $name after $driver_pin ([[$inst getMaster] getName]) to [[[lindex $loads 0] getInst] getName]"
+        incr repeaters
     }
-    if {[llength $loads] != 1} continue
-    set name "eco_repeater_${round}_$repeaters"
-    set repeater [odb::dbInst_create $block $repeater_master $name]
-    set repeater_net [odb::dbNet_create $block "${name}_net"]
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $repeater_net
-    }
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm X] connect $repeater_net
-    set box [$inst getBBox]
-    $repeater setLocation [$box xMin] [$box yMin]
-    $repeater setPlacementStatus PLACED
-    utl::report "Repeater $name after $driver_pin ([[$inst getMaster] getName]) to [[[lindex $loads 0] getInst] getName]"
-    incr repeaters
+    utl::report "ECO round $round: $repeaters repeaters at weak drivers"
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 \
+        -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
 }
-utl::report "ECO round $round: $repeaters repeaters at weak drivers"
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 \
-    -skip_buffering -skip_buffer_removal -skip_gate_cloning
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
 report_stage "ECO round $round, repaired"
 
 # Legalise

@@ -222,3 +222,55 @@ proc repair_routed_antennas {drc_report} {
     }
     check_antennas
 }
+
+# Drivers over their slew or capacitance limit
+# repair_design judges long nets by its global-route estimate, which can
+# come out under the extracted figure, so it leaves such nets over the
+# limit. A buffer, inverter or register driver that the extraction finds
+# over either limit takes its stronger twin in place. Other drivers are
+# reported and left to repair_design.
+set drive_twins {
+    sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+    sg13g2_sdfrbp_1  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_dfrbpq_2
+    sg13g2_buf_1     sg13g2_buf_4
+    sg13g2_buf_2     sg13g2_buf_4
+    sg13g2_buf_4     sg13g2_buf_8
+    sg13g2_buf_8     sg13g2_buf_16
+    sg13g2_inv_1     sg13g2_inv_4
+    sg13g2_inv_2     sg13g2_inv_4
+    sg13g2_inv_4     sg13g2_inv_8
+    sg13g2_inv_8     sg13g2_inv_16
+}
+
+proc strengthen_drivers {check} {
+    global drive_twins
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set text [sta::redirect_string_end]
+    set swapped {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> inst_name pin_name]} continue
+        set cell [sta::find_instance $inst_name]
+        if {$cell eq "NULL" || $cell eq ""} continue
+        set iterm [[sta::sta_to_db_inst $cell] findITerm $pin_name]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq ""} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} continue
+        set driver_inst [$driver getInst]
+        set driver_name [$driver_inst getName]
+        if {[dict exists $swapped $driver_name]} continue
+        set master [[$driver_inst getMaster] getName]
+        if {![dict exists $drive_twins $master]} {
+            utl::report "$check on [$net getName]: driver $driver_name ($master) has no twin here"
+            continue
+        }
+        set twin [dict get $drive_twins $master]
+        $driver_inst swapMaster [[ord::get_db] findMaster $twin]
+        dict set swapped $driver_name $twin
+        utl::report "$check on [$net getName] at $inst_name/$pin_name: $driver_name $master to $twin"
+    }
+    utl::report "Drivers given a stronger twin for $check: [dict size $swapped]"
+}

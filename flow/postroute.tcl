@@ -4,14 +4,18 @@ source [file join [file dirname [info script]] common.tcl]
 # Rounds
 # Each round extracts, repairs on those parasitics and reroutes the changed
 # nets, in a session of its own so that no incremental routing state carries
-# over. The rounds go on until one finds nothing to repair, with four
-# repair rounds at most and then one that only extracts. Setup counts at
-# the flow period, 8.70 ns, so that the 115 MHz revision starts closed.
-set round_limit 5
+# over. The rounds go on until one finds nothing to repair. The first four
+# repair timing and electrical limits. Rerouting can push a net over its
+# capacitance or slew limit, so up to two more rounds repair only those, and
+# the last round only extracts. Setup counts at the flow period, 8.70 ns, so
+# that the 115 MHz revision starts closed.
+set timing_rounds 4
+set round_limit 7
 set input route
 for {set round 1} {$round <= $round_limit} {incr round} {
     set ::env(ROUND) $round
     set ::env(ROUND_INPUT) $input
+    set ::env(TIMING_ROUNDS) $timing_rounds
     set ::env(ROUND_LIMIT) $round_limit
     exec openroad -exit -no_init -no_splash -threads $thread_count \
         $project_root/flow/postroute_round.tcl >@ stdout 2>@ stderr

@@ -39,53 +39,6 @@ proc violations {} {
         capacitance [sta::max_capacitance_violation_count]]
 }
 
-# Drivers over their slew or capacitance limit
-# repair_design judges long nets by its global-route estimate, which can
-# come out under the extracted figure, so it leaves such nets over the
-# limit. A buffer or register driver that the extraction finds over either
-# limit takes its stronger twin in place. Other drivers are reported and
-# left to repair_design.
-set drive_twins {
-    sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
-    sg13g2_sdfrbp_1  sg13g2_sdfrbp_2
-    sg13g2_dfrbpq_1  sg13g2_dfrbpq_2
-    sg13g2_buf_1     sg13g2_buf_4
-    sg13g2_buf_2     sg13g2_buf_4
-    sg13g2_buf_4     sg13g2_buf_8
-}
-
-proc strengthen_drivers {check} {
-    global drive_twins
-    sta::redirect_string_begin
-    report_check_types $check -violators
-    set text [sta::redirect_string_end]
-    set swapped {}
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> inst_name pin_name]} continue
-        set cell [sta::find_instance $inst_name]
-        if {$cell eq "NULL" || $cell eq ""} continue
-        set iterm [[sta::sta_to_db_inst $cell] findITerm $pin_name]
-        if {$iterm eq "NULL" || $iterm eq ""} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || $net eq ""} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || $driver eq ""} continue
-        set driver_inst [$driver getInst]
-        set driver_name [$driver_inst getName]
-        if {[dict exists $swapped $driver_name]} continue
-        set master [[$driver_inst getMaster] getName]
-        if {![dict exists $drive_twins $master]} {
-            utl::report "$check on [$net getName]: driver $driver_name ($master) has no twin here"
-            continue
-        }
-        set twin [dict get $drive_twins $master]
-        $driver_inst swapMaster [[ord::get_db] findMaster $twin]
-        dict set swapped $driver_name $twin
-        utl::report "$check on [$net getName] at $inst_name/$pin_name: $driver_name $master to $twin"
-    }
-    utl::report "Drivers given a stronger twin for $check: [dict size $swapped]"
-}
-
 # Extracted parasitics
 read_extracted $build_dir/$input.odb $build_dir/$input
 allow_input_reference_spread
@@ -93,7 +46,13 @@ report_stage "round $round, extracted"
 set counts [violations]
 utl::report "Round $round violations: $counts"
 set status [open $build_dir/postroute_round$round.status w]
-if {[tcl::mathop::+ {*}[dict values $counts]] == 0 || $round == $::env(ROUND_LIMIT)} {
+
+# After the timing rounds, a round repairs only slew and capacitance, and
+# only while some are left
+set electrical [expr {[dict get $counts slew] + [dict get $counts capacitance]}]
+set timing_round [expr {$round <= $::env(TIMING_ROUNDS)}]
+if {[tcl::mathop::+ {*}[dict values $counts]] == 0 || $round == $::env(ROUND_LIMIT)
+    || (!$timing_round && $electrical == 0)} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     puts $status [list done $counts]
     close $status
@@ -114,14 +73,16 @@ repair_design -slew_margin 10 -cap_margin 10
 # misses a pin, so the pass then runs again with sizing and pin swaps only,
 # as the ECO rounds do. Should that stop too, the round goes on to hold
 # repair and the next extraction.
-if {[catch {repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 100} message]} {
-    utl::warn FLW 61 "Setup repair stopped: $message"
-    if {[catch {repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 100 \
-                    -skip_buffering -skip_buffer_removal -skip_gate_cloning} message]} {
-        utl::warn FLW 62 "Setup repair by sizing stopped as well: $message"
+if {$timing_round} {
+    if {[catch {repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 100} message]} {
+        utl::warn FLW 61 "Setup repair stopped: $message"
+        if {[catch {repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 100 \
+                        -skip_buffering -skip_buffer_removal -skip_gate_cloning} message]} {
+            utl::warn FLW 62 "Setup repair by sizing stopped as well: $message"
+        }
     }
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 }
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 report_stage "round $round, repaired"
 
 # Legalise
