@@ -7,7 +7,7 @@ work, from the requirements and the plan alone. Each finding came with a
 failing case. The
 fixes are in the specification, and each finding names the test or run that
 covers it. A second reading of the plan added R-10 to R-12, and the closure
-runs and the checks after them added C-1 to C-9.
+runs and the checks after them added C-1 to C-10.
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +230,23 @@ runs and the checks after them added C-1 to C-9.
        since. With the toggle of the earlier RTL in place of the flag, the
        first gives a counterexample at step 15 (a ``CONTROL`` write, its
        load, and ``ring_rst_n`` falling before the next edge).
+   * - C-10
+     - ``make signoff`` of the release 1.1 commit in another checkout built
+       another layout than the recorded one. Its sign-off failed on a net
+       over its capacitance limit (``fanout45483/X``, 363.7 fF against
+       300 fF at the slow corner) in both revisions, on 3,180 excepted
+       endpoints against 3,168 recorded, and on -0.001 ns of setup at
+       8.70 ns. The tree stage gives another tree under ``make -j 2`` than
+       under plain ``make``, and another for a longer build path. The last
+       post-route and ECO rounds only extracted, so a net that rerouting
+       pushed over its limit stayed there, and the ECO rounds never
+       repaired capacitance.
+     - high
+     - Every layout session starts from a fixed environment in a link
+       folder whose name has one length for any checkout (specification,
+       section "Implementation flow"). After the timing rounds, up to two
+       post-route rounds and one ECO round repair only slew and
+       capacitance. The ECO rounds go on to 0.02 ns of setup slack, and
+       strengthen drivers over their capacitance limit.
+     - Run records Repeatability of a build and Release 1.2 build, and the
+       ``electrical`` and ``record`` checks of both sign-offs.

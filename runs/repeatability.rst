@@ -90,9 +90,78 @@ into a scratch folder, gave ``b8aba873``. That equals the release 1.0
 build's ``cts.odb``, which was made with randomisation on. So with
 randomisation off the tree step repeats for one checkout and build
 folder, but the layout still follows the process's memory layout, which
-the paths and environment variables shift. We have not found which part
-of the environment decides it. A build therefore repeats exactly when it
-runs again in the same clone and folder with the same environment. When
-``make`` resumes an interrupted build, the stages already built are kept
-and the rest may differ from an uninterrupted run. A build in another
-folder is a different layout and is signed off on its own.
+the paths and environment variables shift. The next section finds the
+parts that decide it and takes them out of the build.
+
+A fixed session environment
+===========================
+
+A ``make signoff`` of commit ef93d6b (release 1.1) in another checkout gave
+another layout than the recorded build, and its sign-off failed (design
+review, finding C-10). ``make signoff`` builds the stages inside ``make -j
+2``, whose job-server settings reach every session through ``MAKEFLAGS``.
+We built the tree stage from one ``stitch.odb`` (``83fa198c``) at the
+scripts of commit ef93d6b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage run
+     - ``cts.odb``
+   * - ``make THREADS=8 cts``, checkout path of 10 characters
+     - ``4f5ba4e0``
+   * - the same, checkout path of 11 characters
+     - ``4f5ba4e0``
+   * - ``make -j 2 THREADS=8 cts``, first checkout
+     - ``b7cc9c05``
+   * - ``env -i`` with a fixed environment, build folders of 13 characters
+       (four runs, checkouts of 10 and 11 characters, two folder names)
+     - ``3dbaa288``
+   * - the same, build folder of 65 characters
+     - ``837305db``
+   * - the same, checkout path of 60 characters
+     - ``7639328a``
+   * - ``env -i``, both paths through links in ``/tmp/otfsA`` and
+       ``/tmp/otfsB``, checkouts of 10 and 60 characters, build folders of
+       13 and 66
+     - ``80efdd71``, both
+
+So the environment and the lengths of the paths that a session reads move
+the tree, while the characters of a path of the same length do not. Since
+commit 827e67c the Makefile runs every layout session (stages, ECO, views)
+with ``env -i`` and a fixed list of variables, from a folder
+``/tmp/otfs_demod_`` plus eight hex digits of the checkout's path, and
+passes the checkout and the build folder to OpenROAD through two links in
+it. Synthesis was already equal across checkouts, apart from the source
+paths in the netlist's attributes.
+
+With the Makefile of commit 827e67c we built the base twice from empty
+build folders: once with ``make signoff`` in a checkout of 10 characters
+(the release 1.2 build), and once with ``make -j 2 THREADS=8 final`` in a
+checkout of 60 characters, with two extra variables of 200 and 1
+characters in the outer environment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage database
+     - Both builds
+   * - ``floorplan``, ``scan``, ``pdn``, ``place``, ``stitch``
+     - equal (``83fa198c`` after ``stitch``)
+   * - ``cts``
+     - equal, ``dba60edb``
+   * - ``repair``
+     - equal, ``1dc08682``
+   * - ``route``
+     - equal, ``d81577f2``
+   * - ``postroute``
+     - equal, ``bbfbeabc``
+   * - ``final``
+     - equal, ``4034de10``
+   * - ``final.gds``
+     - the layouts are equal (KLayout's ``LayoutDiff``), and the files
+       differ only in the time stamps that the GDS carries
+
+The synthesized netlists were equal apart from the source paths in their
+attributes. The second build stopped at ``final``, so its ECO and views
+were not compared.
