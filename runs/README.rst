@@ -219,3 +219,19 @@ macros.
      - none
      - 0 (router and KLayout deck, extra rules included)
      - 1,487,020 (sign-off figure)
+   * - :doc:`release_12` (``make signoff``, commit 827e67c), base
+     - base to GDS, SIGNOFF PASS at 9.09 ns
+     - -0.56 at global route, -0.10 flow at the fifth extraction, 8.70 ns; +0.295 sign-off at 9.09 ns
+     - -44.05 at global route, -0.24 at the fifth extraction
+     - +0.052 sign-off
+     - none
+     - 0 (router and KLayout deck, extra rules included)
+     - 1,487,160 (sign-off figure)
+   * - :doc:`release_12`, 115 MHz ECO
+     - ECO to GDS, SIGNOFF PASS at 8.70 ns
+     - +0.02 flow at the second extraction, +0.020 sign-off at 8.70 ns
+     - 0.00
+     - +0.052 sign-off
+     - none
+     - 0 (router and KLayout deck, extra rules included)
+     - 1,487,190 (sign-off figure)
