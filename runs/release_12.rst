@@ -256,5 +256,19 @@ netlist (``equiv`` 6 of 6). ``make signoff`` ended without an error.
 CI (``.ci/run`` in a clean clone of commit 778e7c4, empty HOME,
 ``THREADS=4``) passed in 1,010 s, beside this build's sign-offs.
 
+Release runs
+============
+
+After the recorded runs, ``signoff run ... -j 4 --release`` on the same
+build, both at once (18:52 to 19:32 UTC): SIGNOFF PASS on both, and
+``record`` found every recorded figure equal.
+
+.. code-block:: none
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS otfs_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS otfs_demod_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 What was not run: ``make read-views`` on this build, and a second build's
 ECO, views or sign-off.
