@@ -271,4 +271,7 @@ build, both at once (18:52 to 19:32 UTC): SIGNOFF PASS on both, and
    SIGNOFF PASS otfs_demod_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 What was not run: ``make read-views`` on this build, and a second build's
-ECO, views or sign-off.
+ECO, views or sign-off. The new electrical-only rounds did not run either,
+because neither the base nor the ECO had a slew or capacitance miss left
+after its timing rounds, and the ECO rounds' driver swaps found nothing to
+swap. Those code paths have not been exercised on a layout.
