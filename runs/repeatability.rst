@@ -130,16 +130,18 @@ So the environment and the lengths of the paths that a session reads move
 the tree, while the characters of a path of the same length do not. Since
 commit 827e67c the Makefile runs every layout session (stages, ECO, views)
 with ``env -i`` and a fixed list of variables, from a folder
-``/tmp/otfs_demod_`` plus eight hex digits of the checkout's path, and
+``/tmp/otfs_demod_`` plus eight hex digits of the checkout's and the
+build folder's paths, and
 passes the checkout and the build folder to OpenROAD through two links in
 it. Synthesis was already equal across checkouts, apart from the source
 paths in the netlist's attributes.
 
-With the Makefile of commit 827e67c we built the base twice from empty
-build folders: once with ``make signoff`` in a checkout of 10 characters
-(the release 1.2 build), and once with ``make -j 2 THREADS=8 final`` in a
-checkout of 60 characters, with two extra variables of 200 and 1
-characters in the outer environment.
+With the Makefile of commit 827e67c we built the base twice: once with
+``make signoff`` in a checkout of 10 characters (the release 1.2 build,
+whose folder already held synthesis, ``stitch`` and ``cts`` from an
+earlier ``make`` with the same inputs), and once from an empty folder
+with ``make -j 2 THREADS=8 final`` in a checkout of 60 characters, with
+two extra variables of 200 and 1 characters in the outer environment.
 
 .. list-table::
    :header-rows: 1
@@ -159,8 +161,8 @@ characters in the outer environment.
    * - ``final``
      - equal, ``4034de10``
    * - ``final.gds``
-     - the layouts are equal (KLayout's ``LayoutDiff``), and the files
-       differ only in the time stamps that the GDS carries
+     - the layouts are equal (KLayout's ``LayoutDiff``); the files differ
+       in 1,532 bytes, which were not read one by one
 
 The synthesized netlists were equal apart from the source paths in their
 attributes. The second build stopped at ``final``, so its ECO and views
