@@ -11,17 +11,38 @@ OPENROAD = setarch -R openroad
 # Layout sessions
 # Even with addresses fixed, the tree follows the process's memory layout,
 # which the environment and the lengths of the paths that a session reads
-# shift. A build under make -j, as in make signoff, gave another tree than
-# plain make. So every layout session starts from a fixed environment in a
-# link folder whose name has the same length for any checkout, and reads the
-# project and the build folder through its two links.
-RUN_LINKS := /tmp/otfs_demod_$(shell echo '$(PROJECT_ROOT) $(BUILD)' | sha256sum | cut -c1-8)
+# shift: a build under make -j, as in make signoff, or with the kit or the
+# flow scripts at a longer path, gave another tree. So every layout session
+# starts from a fixed environment in a link folder whose name has the same
+# length on any machine, and reaches through its links everything that
+# follows the machine: root (the checkout), build (the build folder), pdk
+# (PDK_ROOT), flow (FLOW_HOME) and bin, the only search path, with setarch,
+# openroad and klayout as found on the caller's PATH and python, a one-line
+# script that runs PYTHON_EXE, so that the interpreter still finds its own
+# environment. What stays is where the tools themselves are installed.
+PYTHON_EXE ?= python3
+SESSION_PYTHON := $(shell command -v $(PYTHON_EXE))
+SESSION_TOOLS = setarch openroad klayout
+RUN_LINKS := /tmp/otfs_demod_$(shell echo '$(PROJECT_ROOT) $(BUILD) $(PDK_ROOT) $(FLOW_HOME) $(SESSION_PYTHON)' | sha256sum | cut -c1-8)
 LINKED_ROOT = $(RUN_LINKS)/root
 LINKED_BUILD = $(RUN_LINKS)/build
-MAKE_LINKS = mkdir -p $(BUILD) $(RUN_LINKS) && ln -sfn $(PROJECT_ROOT) $(LINKED_ROOT) && ln -sfn $(BUILD) $(LINKED_BUILD)
-SESSION_PATH ?= /usr/local/bin:/usr/bin:/bin
-SESSION_ENV = env -i PATH=$(SESSION_PATH) HOME=$(RUN_LINKS) LANG=C.UTF-8 \
-    PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE)
+# A link is replaced only when it points elsewhere, so that sessions started
+# side by side under make -j never meet a missing link.
+MAKE_LINKS = link() { [ "$$(readlink "$$2")" = "$$1" ] || ln -sfn "$$1" "$$2"; }; \
+    test -d '$(PDK_ROOT)/ihp-sg13g2' || { echo "PDK_ROOT '$(PDK_ROOT)' holds no ihp-sg13g2"; exit 1; }; \
+    test -d '$(FLOW_HOME)/platforms' || { echo "FLOW_HOME '$(FLOW_HOME)' holds no platforms"; exit 1; }; \
+    test -x '$(SESSION_PYTHON)' || { echo "PYTHON_EXE '$(PYTHON_EXE)' not found"; exit 1; }; \
+    mkdir -p $(BUILD) $(RUN_LINKS)/bin \
+    && link $(PROJECT_ROOT) $(LINKED_ROOT) && link $(BUILD) $(LINKED_BUILD) \
+    && link $(PDK_ROOT) $(RUN_LINKS)/pdk && link $(FLOW_HOME) $(RUN_LINKS)/flow \
+    && for tool in $(SESSION_TOOLS); do \
+           found=$$(command -v $$tool) || { echo "missing tool: $$tool"; exit 1; }; \
+           link "$$found" $(RUN_LINKS)/bin/$$tool || exit 1; \
+       done \
+    && printf '\#!/bin/sh\nexec %s "$$@"\n' '$(SESSION_PYTHON)' > $(RUN_LINKS)/bin/python.$$$$ \
+    && chmod +x $(RUN_LINKS)/bin/python.$$$$ && mv -f $(RUN_LINKS)/bin/python.$$$$ $(RUN_LINKS)/bin/python
+SESSION_ENV = env -i PATH=$(RUN_LINKS)/bin HOME=$(RUN_LINKS) LANG=C.UTF-8 \
+    PDK_ROOT=$(RUN_LINKS)/pdk FLOW_HOME=$(RUN_LINKS)/flow PYTHON_EXE=$(RUN_LINKS)/bin/python
 # --record on the run that signs off writes runs/signoff.csv
 SIGNOFF_FLAGS ?=
 CONFIG = signoff/otfs_demod.toml
@@ -86,7 +107,7 @@ PICTURE_STAGES = route final
 define stage
 $(eval $(call fingerprint,$(1),$(2) flow/$(1).tcl $(COMMON_INPUTS),threads $(THREADS) period $(FLOW_PERIOD) session $(SESSION_ENV)))
 $(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
-	$(MAKE_LINKS)
+	$$(MAKE_LINKS)
 	cd $(RUN_LINKS) && $(if $(filter $(1),final),$(STAGE_ENV),$(FLOW_ENV)) $(OPENROAD) -exit -no_init -no_splash $(if $(filter $(1),$(PICTURE_STAGES)),-gui) -threads $(THREADS) root/flow/$(1).tcl \
 	    > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 20 $(BUILD)/logs/$(1).log; exit 1; }
 $(1): $(BUILD)/$(1).odb
@@ -141,18 +162,18 @@ VIEW_CORNERS = slow typical fast
 define views
 $(1)/views/otfs_demod.gds: $(1)/final.gds flow/views.tcl $(COMMON_INPUTS)
 	mkdir -p $(1)/views $(1)/logs
-	$(MAKE_LINKS)
-	for corner in $(VIEW_CORNERS); do \
-	    $(STAGE_ENV) $(2) BUILD_DIR=$(1) CORNER=$$$$corner $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl \
+	$$(MAKE_LINKS)
+	cd $(RUN_LINKS) && for corner in $(VIEW_CORNERS); do \
+	    $(STAGE_ENV) $(2) BUILD_DIR=$(3) CORNER=$$$$corner $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) root/flow/views.tcl \
 	        > $(1)/logs/views_$$$$corner.log 2>&1 || { tail -n 20 $(1)/logs/views_$$$$corner.log; exit 1; }; \
 	done
-	$(STAGE_ENV) $(2) BUILD_DIR=$(1) CORNER=typical MODE=shift $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/views.tcl \
+	cd $(RUN_LINKS) && $(STAGE_ENV) $(2) BUILD_DIR=$(3) CORNER=typical MODE=shift $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) root/flow/views.tcl \
 	    > $(1)/logs/views_shift.log 2>&1 || { tail -n 20 $(1)/logs/views_shift.log; exit 1; }
 	cp $(1)/final.gds $$@
 endef
 
-$(eval $(call views,$(BUILD),))
-$(eval $(call views,$(ECO),CORE_PERIOD=8.70))
+$(eval $(call views,$(BUILD),,$(LINKED_BUILD)))
+$(eval $(call views,$(ECO),CORE_PERIOD=8.70,$(LINKED_BUILD)/eco))
 
 views: $(BUILD)/views/otfs_demod.gds $(ECO)/views/otfs_demod.gds
 
@@ -162,15 +183,15 @@ READ_CORNERS = slow fast
 
 define read_views
 	$(MAKE_LINKS)
-	for corner in $(READ_CORNERS); do for part in flat model; do \
-	    $(STAGE_ENV) $(2) BUILD_DIR=$(1) CORNER=$$corner PART=$$part $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/read_views.tcl \
+	cd $(RUN_LINKS) && for corner in $(READ_CORNERS); do for part in flat model; do \
+	    $(STAGE_ENV) $(2) BUILD_DIR=$(3) CORNER=$$corner PART=$$part $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) root/flow/read_views.tcl \
 	        > $(1)/logs/read_$${part}_$$corner.log 2>&1 || { tail -n 20 $(1)/logs/read_$${part}_$$corner.log; exit 1; }; \
 	done; done
 endef
 
 read-views: views
-	$(call read_views,$(BUILD),)
-	$(call read_views,$(ECO),CORE_PERIOD=8.70)
+	$(call read_views,$(BUILD),,$(LINKED_BUILD))
+	$(call read_views,$(ECO),CORE_PERIOD=8.70,$(LINKED_BUILD)/eco)
 
 # Checks
 bench:
