@@ -619,14 +619,19 @@ sign-off use each revision's own period.
 
 A build must give the same layout wherever it runs, because sign-off holds
 each build to the figures recorded in ``runs/signoff.csv``. The tree
-builder orders some of its work by memory address. OpenROAD therefore runs
-with address randomisation off, and still the layout followed the process's
-memory layout, which the environment and the lengths of the paths that a
-session reads can shift. The same tree stage under ``make -j 2``, as inside
-``make signoff``, gave another tree than under plain ``make``. So the
-Makefile starts every stage session from a fixed environment, in a folder
-``/tmp/otfs_demod_`` plus eight hex digits, with the checkout and the build
-folder reached through two links in it. The run record Repeatability of a
+builder orders some of its work by memory address, so OpenROAD runs with
+address randomisation off. Even then the tree follows the process's memory
+layout, which every environment variable and the length of every path that
+a session reads can shift. The Makefile therefore starts each layout
+session (stages, ECO rounds, views) with only a fixed set of variables, in
+a folder ``/tmp/otfs_demod_`` plus eight hex digits. Everything that
+depends on the machine is reached through links in that folder: the
+checkout, the build folder, the kit, the flow scripts, and a ``bin``
+folder that is the session's only search path (``setarch``, ``openroad``,
+``klayout``, and a one-line script that runs ``PYTHON_EXE``). The layout
+still follows the tools' own installation, for example the path of the
+OpenROAD binary that its launcher starts, so a build repeats only with the
+same tools installed in the same places. The run record Repeatability of a
 build gives the tests.
 
 Sign-off extracts once with the kit's OpenRCX rules and takes the

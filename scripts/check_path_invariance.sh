@@ -34,9 +34,10 @@ stitch_hash=$(sha256sum < "$build/stitch.odb" | cut -c1-64)
 scratch=$(mktemp -d /var/tmp/paths.XXXXXX)
 echo "scratch folder $scratch, stitch.odb ${stitch_hash:0:8}, $threads threads"
 
-reference=
+reference= reference_log=
 if [ -s "$build/cts.odb" ] && grep -q "^$stitch_hash " "$build/cts.inputs" 2>/dev/null; then
     reference=$(sha256sum < "$build/cts.odb" | cut -c1-64)
+    reference_log=$build/logs/cts.log
     echo "reference: $build/cts.odb ${reference:0:8}"
 elif [[ " ${variants[*]} " != *" installed "* ]]; then
     variants=(installed "${variants[@]}")
@@ -78,16 +79,21 @@ status=0
 for pid in "${pids[@]}"; do wait "$pid" || status=1; done
 [ $status = 0 ] || exit 1
 
-[ -n "$reference" ] || reference=$(cat "$scratch/installed/cts.sha256")
+if [ -z "$reference" ]; then
+    reference=$(cat "$scratch/installed/cts.sha256")
+    reference_log=$scratch/installed/logs/cts.log
+fi
 for variant in "${variants[@]}"; do
     got=$(cat "$scratch/$variant/cts.sha256")
-    average=$(grep -m1 'CTS-0101' "$scratch/$variant/logs/cts.log" | sed 's/^ *//' || true)
+    log=$scratch/$variant/logs/cts.log
     if [ "$got" = "$reference" ]; then
         echo "PASS $variant: cts.odb ${got:0:8} equals the reference"
     else
         echo "FAIL $variant: cts.odb ${got:0:8}, reference ${reference:0:8}"
         status=1
     fi
-    echo "     first CTS-0101: $average"
+    # the tree builder's wire lengths show where two trees part
+    differs=$(diff <(grep 'CTS-0101' "$reference_log") <(grep 'CTS-0101' "$log") | grep -m1 '^>' | tr -s ' ' || true)
+    [ -z "$differs" ] || echo "     first CTS-0101 that differs:${differs#>}"
 done
 exit $status
