@@ -7,7 +7,7 @@ work, from the requirements and the plan alone. Each finding came with a
 failing case. The
 fixes are in the specification, and each finding names the test or run that
 covers it. A second reading of the plan added R-10 to R-12, and the closure
-runs and the checks after them added C-1 to C-10.
+runs and the checks after them added C-1 to C-11.
 
 .. list-table::
    :header-rows: 1
@@ -250,3 +250,18 @@ runs and the checks after them added C-1 to C-10.
        strengthen drivers over their capacitance limit.
      - Run records Repeatability of a build and Release 1.2 build, and the
        ``electrical`` and ``record`` checks of both sign-offs.
+   * - C-11
+     - With the kit or the flow scripts reached through a longer path (a
+       link to the same folder), the tree stage built another clock tree
+       from the same ``stitch.odb`` (``e1153178`` and ``17d31285`` against
+       ``dba60edb``). Every layout session still received ``PDK_ROOT``,
+       ``FLOW_HOME``, ``PYTHON_EXE`` and the search path with the
+       machine's own values, so ``make signoff`` on a machine with the kit
+       or the flow folder elsewhere would build another layout and fail
+       the recorded figures.
+     - high
+     - The link folder also holds the kit, the flow scripts and a ``bin``
+       folder that is the sessions' only search path (specification,
+       section "Implementation flow").
+     - ``scripts/check_path_invariance.sh``, run record Repeatability of a
+       build, section "Kit, flow folder and interpreter paths".

@@ -167,3 +167,62 @@ two extra variables of 200 and 1 characters in the outer environment.
 The synthesized netlists were equal apart from the source paths in their
 attributes. The second build stopped at ``final``, so its ECO and views
 were not compared.
+
+Kit, flow folder and interpreter paths
+======================================
+
+A ``make signoff`` of commit 5216fbe on another machine rebuilt the
+release 1.2 layout, because that machine had the kit and the flow scripts
+at the same paths as ours. The fixed environment of commit 827e67c still
+passed ``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE`` and the search path to
+every session with the machine's own values, though, and the tree stage
+follows their lengths as it followed the checkout's. So on a machine with
+the kit elsewhere, ``make signoff`` would build another layout and fail
+the recorded figures.
+
+Since commit 503678e the link folder also holds ``pdk``, ``flow`` and
+``bin``. The sessions get ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``
+as paths in it, and ``bin`` is their only search path, with ``setarch``,
+``openroad`` and ``klayout`` linked as the caller's ``PATH`` finds them and
+``python``, a one-line script that runs ``PYTHON_EXE``. A link to the
+interpreter itself would not do, because a virtual environment's
+interpreter finds its packages from the path it was started by. Views and
+read-back now run from the link folder as well.
+
+``scripts/check_path_invariance.sh`` builds the tree stage through ``make``
+in scratch folders, each seeded with one ``stitch.odb`` (``83fa198c``), at
+8 threads, and compares ``cts.odb`` with the one built as installed. We
+ran it with the Makefile before and after the change (commit 1b14248's
+script in both):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage run
+     - Makefile of 5216fbe
+     - Makefile of 503678e
+   * - as installed
+     - ``dba60edb``, the release 1.2 tree
+     - ``0812db9c``, the new build's own tree stage
+   * - kit (``/opt/pdk``, 8 characters) through a link path of 65
+     - ``e1153178``, FAIL
+     - ``0812db9c``, PASS
+   * - flow folder (``/opt/orfs/flow``, 14 characters) through a link
+       path of 68
+     - ``17d31285``, FAIL
+     - ``0812db9c``, PASS
+   * - kit through a link path of 33, flow folder of 68, interpreter of 69
+       (against 20), and a search path folder of 68 put first on ``PATH``
+     - not run
+     - ``0812db9c``, PASS
+
+Before the change the logs part at the average sink wire length of
+``u_path_mem_clock_regs`` (530.20 um as installed, 533.90 um with the longer kit path,
+536.98 um with the longer flow path). After it every run gives the same
+lines. The link folder's name still hashes the checkout, the build folder,
+the kit, the flow folder and the interpreter, so that two builds never
+share links, and its length stays the same. What still follows the
+machine is where the tools themselves are installed. The ``openroad``
+launcher on this machine starts its binary by an absolute path, which
+enters the session, so a build repeats only with the tools at the same
+places. This was reasoned from the launcher script and not tested.

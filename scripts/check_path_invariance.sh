@@ -11,10 +11,11 @@
 # stage in a scratch build folder seeded with that stitch.odb (make -o keeps
 # it) at THREADS (default 8, the build's count):
 #   installed  the values as they are (the reference when BUILD has none)
-#   kit        PDK_ROOT through a link path 31 characters longer
-#   flow       FLOW_HOME through a link path 27 characters longer
-#   all        all four at once: kit, flow, interpreter, and a search path
-#              folder of another length put first on PATH with the tools
+#   kit        PDK_ROOT through a longer link path
+#   flow       FLOW_HOME through a longer link path
+#   all        all four at once: kit, flow and interpreter through link
+#              paths of other lengths, and a folder of links to the tools
+#              put first on PATH
 # Default variants: kit flow all. Passes only when every variant's cts.odb
 # equals the reference byte for byte.
 set -euo pipefail
