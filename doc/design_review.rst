@@ -264,4 +264,6 @@ runs and the checks after them added C-1 to C-11.
        folder that is the sessions' only search path (specification,
        section "Implementation flow").
      - ``scripts/check_path_invariance.sh``, run record Repeatability of a
-       build, section "Kit, flow folder and interpreter paths".
+       build, sections "Kit, flow folder and interpreter paths" and
+       "Builds of commit 503678e". The sign-off of a build with the
+       change has not run to the end (README, Open items).

@@ -235,3 +235,22 @@ macros.
      - none
      - 0 (router and KLayout deck, extra rules included)
      - 1,487,190 (sign-off figure)
+   * - :doc:`repeatability`, build of commit 503678e (``make signoff``), base
+     - base to GDS; sign-off stopped in DRC, 27 checks passed
+     - -0.65 after repair at global route, -0.08 flow at the fifth
+       extraction, 8.70 ns; +0.314 in the sign-off's setup report at
+       9.09 ns
+     - -43.19 after repair at global route, -0.08 at the fifth extraction
+     - +0.051 in the sign-off's hold report
+     - none
+     - 0 (router); sign-off DRC not reached
+     - not recorded
+   * - :doc:`repeatability`, build of commit 503678e, 115 MHz ECO
+     - ECO to GDS; sign-off stopped in DRC, 18 checks passed
+     - +0.03 flow at the second extraction, +0.031 in the sign-off's setup
+       report at 8.70 ns
+     - 0.00
+     - +0.051 in the sign-off's hold report
+     - none
+     - 0 (router); sign-off DRC not reached
+     - not recorded

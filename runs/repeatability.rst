@@ -226,3 +226,181 @@ machine is where the tools themselves are installed. The ``openroad``
 launcher on this machine starts its binary by an absolute path, which
 enters the session, so a build repeats only with the tools at the same
 places. This was reasoned from the launcher script and not tested.
+
+Builds of commit 503678e
+========================
+
+Two builds of the Makefile of commit 503678e ran side by side from empty
+build folders on one machine, each at 8 threads:
+
+* ``make signoff SIGNOFF_FLAGS=--record`` in the main checkout (a path of
+  10 characters), with the kit at ``/opt/pdk``, the flow scripts at
+  ``/opt/orfs/flow``, ``PYTHON_EXE`` at ``/opt/eda/bin/python3`` and the
+  tools as installed on ``PATH``.
+* ``make -j 2 THREADS=8 eco`` at ``nice -n 19`` in a clone of commit
+  bba8c8a (whose stage inputs are those of 503678e) at a path of 82
+  characters, with ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` through
+  link paths of 77, 77 and 74 characters to the same folders (the flow
+  folder in the form of a flow checkout in a home folder), a folder of 78
+  characters with links to the tools put first on ``PATH``, and an extra
+  variable of 300 characters.
+
+The checkout, the build folder, the kit, the flow folder and the
+interpreter each had another length in the two builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage database (SHA-256, first 8 digits)
+     - Main checkout
+     - Second build
+   * - ``synth.v``
+     - equal once the checkout's path is taken out of the source
+       attributes
+     -
+   * - ``floorplan``, ``scan``, ``pdn``, ``place``
+     - ``d4e9e61b``, ``c1c5417f``, ``91e8ffd5``, ``61e9332e``
+     - equal
+   * - ``stitch``, ``cts``, ``repair``
+     - ``83fa198c``, ``0812db9c``, ``19dbec75``
+     - equal
+   * - ``global_route`` (a checkpoint inside the route stage)
+     - ``e76009e8``
+     - ``e64e096f``, 124 bytes longer
+   * - ``route``
+     - ``1fee84c7``
+     - equal
+   * - post-route rounds 1 to 4
+     - ``bd44f18d``, ``f2b40b23``, ``6d8cee73``, ``6a752b63``
+     - equal
+   * - ``postroute``, ``final``
+     - ``6a752b63``, ``95c0c76a``
+     - equal
+   * - ``final.v``, ``final.def``
+     -
+     - equal byte for byte
+   * - ``final_slow.spef``
+     -
+     - equal apart from the ``*DATE`` line
+   * - ``final.gds``
+     -
+     - the layouts are equal (KLayout's ``LayoutDiff``), and so are the
+       files once the dates of the ``BGNLIB`` and ``BGNSTR`` records are
+       zeroed (a one-off script, not committed)
+   * - ECO ``start``
+     - ``ee09ac44``
+     - equal
+   * - ECO rounds and the ECO's ``final``
+     - ``final.odb`` ``d35a0834``
+     - not compared: the second build was stopped at 12:58 in its first
+       ECO round
+
+The route stage writes ``global_route.odb`` after antenna repair on the
+global routes, as a checkpoint that no later stage reads. It differed
+here, and it also differed between two builds in the main checkout: a
+build of the same commit there on the machine before this one, whose
+folder was lost with that machine, gave ``88322efb``, with equal
+``stitch``, ``cts``, ``repair``, ``route`` and the first two post-route
+rounds (the only ones compared before the machine was replaced). So the
+checkpoint does not repeat even for one checkout and one set of paths,
+while ``route.odb``, written after detailed routing from the same
+session, does. The cause was not looked into.
+
+.. image:: build_503678e_layout.png
+   :width: 100%
+
+.. image:: build_503678e_congestion.png
+   :width: 100%
+
+The base's layout (``final.gds`` of the main build) and the global-route
+congestion map of its route stage, as the flow draws them.
+
+The main build's figures: global routing with no overflow, -1.04 ns at
+8.70 ns and -0.65 ns (TNS -43.19) after the route stage's repair;
+detailed routing with 0 violations and 5.72 m of wire; the post-route
+rounds at 8.70 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction
+     - WNS (ns)
+     - TNS (ns)
+     - Setup, hold, slew, capacitance misses
+     - Work
+   * - 1
+     - -0.15
+     - -0.35
+     - 7, 36, 25, 24
+     - 17 drivers given a twin for capacitance, none for slew (the
+       ``sg13g2_nand2_1`` drivers in ``u_obs_bank1`` have none), 238
+       cells, 451 nets rerouted
+   * - 2
+     - -0.06
+     - -0.12
+     - 4, 0, 0, 0
+     - 12 cells, 87 nets rerouted
+   * - 3
+     - -0.06
+     - -0.06
+     - 1, 0, 0, 0
+     - setup repair stopped on RSZ-0074 and went on by sizing: 3 cells,
+       "0 nets to reroute"
+   * - 4
+     - -0.02
+     - -0.02
+     - 1, 0, 0, 0
+     - the same stop, no cell changed
+   * - 5
+     - -0.08
+     - -0.08
+     - 1, 0, 0, 0
+     - none: no slew or capacitance miss, so no electrical round
+
+The ECO rounds at 8.70 ns: round 1 at -0.08 ns (one setup miss, under the
+guard) removed one series buffer in lane 1, put repeaters after a
+``sg13g2_nand3_1`` and a ``sg13g2_nand4_1`` in lane 1, upsized six cells,
+swapped pins on 44 and rerouted 106 nets (8 cells new, resized or moved); round 2 extracted
++0.03 ns with no miss and ended the rounds.
+
+Stage times of the main build (UTC, the machine's 15 cores shared with
+the second build at ``nice -n 19``): synthesis from 07:15, ``place``
+07:35, ``cts`` 07:40, ``repair`` 08:11, ``route`` 09:46, post-route rounds
+11:42, ``final.gds`` 11:50, the ECO's ``final.gds`` 12:18.
+
+Sign-off of this build
+----------------------
+
+``make signoff`` started the base sign-off (``--record``, ``-j 6``) at
+11:50 and the 115 MHz sign-off at 12:18. Both were stopped at
+12:58, before DRC had ended in either: the base's DRC had then run about
+50 minutes (4,237 s in the release 1.2 run), and the time left for this
+run was shorter.
+``runs/signoff.csv`` was not changed. Every check that had ended passed:
+
+* base, at 9.09 ns: ``lock``, ``design``, ``size``, ``structure``,
+  ``antenna``, ``equiv``, ``placement``, ``parasitics``, ``electrical``,
+  ``slack``, ``corners``, ``grid``, ``bench``, ``crossings``,
+  ``constrained``, ``clocks``, ``exceptions``, ``sdc``, ``power``,
+  ``routing``, ``coverage``, ``lvs``, ``ir``, ``macros``, ``gatesim``,
+  ``rtl`` and ``mutants`` (27 checks);
+* 115 MHz, at 8.70 ns: ``lock``, ``design``, ``size``, ``structure``,
+  ``equiv``, ``antenna``, ``placement``, ``crossings``, ``bench``,
+  ``frozen``, ``grid``, ``parasitics``, ``electrical``, ``slack``,
+  ``corners``, ``routing``, ``power`` and ``coverage`` (18 checks).
+
+The worst setup slack in the sign-off's own setup report at the slow
+corner (mode ``func``) was +0.314 ns for the base at 9.09 ns and +0.031 ns
+for the 115 MHz revision at 8.70 ns, and the worst hold slack at the fast
+corner +0.051 ns in both. ``drc``, the 115 MHz revision's remaining
+checks and the figures that the end of a run gives (``record`` among them) were not reached, nor were the
+views and the project's own checks that ``make signoff`` runs after the
+two sign-offs.
+
+The process tree of this ``make signoff`` (``scripts/memory_peak.py``,
+proportional set size summed over it, sampled every few seconds) peaked
+at 35.1 GiB (35,965 MiB) at 12:54 with 17 processes, with the base's DRC
+running beside the 115 MHz sign-off, whose DRC jobs were running too when
+the run was stopped; the second build and its memory are not in
+that figure. The peak of a whole run, with both DRCs at once, was not
+measured.
