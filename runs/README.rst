@@ -243,7 +243,7 @@ macros.
      - -43.19 after repair at global route, -0.08 at the fifth extraction
      - +0.051 in the sign-off's hold report
      - none
-     - 0 (router); sign-off DRC not reached
+     - 0 (router); sign-off DRC stopped before it ended
      - not recorded
    * - :doc:`repeatability`, build of commit 503678e, 115 MHz ECO
      - ECO to GDS; sign-off stopped in DRC, 18 checks passed
@@ -252,5 +252,5 @@ macros.
      - 0.00
      - +0.051 in the sign-off's hold report
      - none
-     - 0 (router); sign-off DRC not reached
+     - 0 (router); sign-off DRC stopped before it ended
      - not recorded
