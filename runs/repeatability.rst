@@ -230,16 +230,16 @@ places. This was reasoned from the launcher script and not tested.
 Builds of commit 503678e
 ========================
 
-Two builds of the Makefile of commit 503678e ran side by side from empty
-build folders on one machine, each at 8 threads:
+Two builds of commit bba8c8a, whose stage inputs are those of commit
+503678e, ran side by side from empty build folders on one machine, each
+at 8 threads:
 
 * ``make signoff SIGNOFF_FLAGS=--record`` in the main checkout (a path of
   10 characters), with the kit at ``/opt/pdk``, the flow scripts at
   ``/opt/orfs/flow``, ``PYTHON_EXE`` at ``/opt/eda/bin/python3`` and the
   tools as installed on ``PATH``.
-* ``make -j 2 THREADS=8 eco`` at ``nice -n 19`` in a clone of commit
-  bba8c8a (whose stage inputs are those of 503678e) at a path of 82
-  characters, with ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` through
+* ``make -j 2 THREADS=8 eco`` at ``nice -n 19`` in a clone at a path of
+  82 characters, with ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` through
   link paths of 77, 77 and 74 characters to the same folders (the flow
   folder in the form of a flow checkout in a home folder), a folder of 78
   characters with links to the tools put first on ``PATH``, and an extra
@@ -255,9 +255,9 @@ interpreter each had another length in the two builds.
      - Main checkout
      - Second build
    * - ``synth.v``
+     -
      - equal once the checkout's path is taken out of the source
        attributes
-     -
    * - ``floorplan``, ``scan``, ``pdn``, ``place``
      - ``d4e9e61b``, ``c1c5417f``, ``91e8ffd5``, ``61e9332e``
      - equal
